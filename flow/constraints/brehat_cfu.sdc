@@ -53,7 +53,12 @@ set_load 10.0 [get_ports m_axis_*]
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [all_inputs -no_clocks]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "rst_n"} {
+        lappend data_inputs $port
+    }
+}
 set other_budget [expr {0.4 * $period}]
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_input_delay {*}$outside -max $other_budget $data_inputs
@@ -74,7 +79,11 @@ if {$mode ne "shift"} {
 
 # Reset
 # rst_n is asynchronous and goes only into the two-stage synchronizer, so its
-# path is bounded to one period and has no hold check.
+# path is bounded to one period and has no hold check. Its input delay counts
+# from the clock's edge rather than from the mean arrival, because the bound
+# ignores clock latency and would otherwise pay the tree's latency twice.
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk -max $other_budget [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
