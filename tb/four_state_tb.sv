@@ -141,13 +141,19 @@ module four_state_tb;
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
-    send(header(4'd4, 5'd0, 8'd5, 32'h1234_abcd), 1'b1);
-    send(header(4'd5, 5'd0, 8'd0, 32'd0), 1'b1);
-    send_factor_load(5'd2);
-    send(header(4'd3, 5'd2, 8'd0, 32'd0), 1'b1);
-    send_pair(5'd2);
-    send_pair(5'd9);
-    send(header(4'd7, 5'd1, 8'd0, 32'd0), 1'b1);
+    // An ingress that never takes a beat must not hang the run, so the stimulus runs
+    // beside the cycle count and the checks below come at the last cycle regardless.
+    fork
+      begin
+        send(header(4'd4, 5'd0, 8'd5, 32'h1234_abcd), 1'b1);
+        send(header(4'd5, 5'd0, 8'd0, 32'd0), 1'b1);
+        send_factor_load(5'd2);
+        send(header(4'd3, 5'd2, 8'd0, 32'd0), 1'b1);
+        send_pair(5'd2);
+        send_pair(5'd9);
+        send(header(4'd7, 5'd1, 8'd0, 32'd0), 1'b1);
+      end
+    join_none
 
     while (cycle < cycles)
       @(posedge clk);
