@@ -17,7 +17,9 @@ UNITS        ?= cfu_core cfu_head cfu_lane cfu_sequencer cfu_factor_store cfu_ve
 # DFFHQx4 has no scan twin.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow is called as a plain command, not as $(MAKE), so that make -n
+# prints the stage commands, which move and remove databases, without running them.
+ORFS = make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(ROOT)/$(BUILD) \
 	BREHAT_ROOT=$(ROOT) \
@@ -91,21 +93,96 @@ vt-leakage:
 	VT_DB=$(VT_DB) VT_REPORT=$(dir $(VT_DB))vt_leakage.txt openroad -exit -no_init -no_splash scripts/vt_leakage.tcl
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench build/signoff-early build/ci
+	rm -rf $(BUILD) build/signoff-bench build/signoff-early build/ci build/layout build/views \
+		build/stamps build/signoff build/signoff-scripts
 
-# Clock tree, from the placed database as it stands, in a build folder of its own
-CTS_BUILD    := build/cts
+# Layout after placement
+# The tree, routing and final stages run in a folder of their own with
+# flow/route.mk, which adds the SLVT clock cells to the placement settings.
+# Each stage runs again only when the content of its inputs has changed.
+CTS_BUILD    := build/layout
 CTS_RESULTS  := $(CTS_BUILD)/results/asap7/brehat_cfu/base
+CTS_REPORTS  := $(CTS_BUILD)/reports
+LAYOUT_ORFS   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/route.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
+	BREHAT_REPORTS=$(ROOT)/$(CTS_REPORTS)
+STAGE        := scripts/stage.sh
+SDC          := flow/constraints/brehat_cfu.sdc
+PLACE_INPUTS := $(RTL_FILES) flow/config.mk $(SDC) scripts/unit_area.py \
+	$(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl macro_place.tcl macro_check.tcl \
+	pdn.tcl scan_stitch.tcl pins.tcl place_repair.tcl synth_keep.tcl report_place.tcl vt_shares.tcl)
+LAYOUT_MK    := flow/config.mk flow/cts.mk flow/route.mk
 
-.PHONY: cts
+.PHONY: placed cts grt route eco final layout views
+
+placed: flow-home
+	$(STAGE) place $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
+		bash -c 'rm -rf $(BUILD) && make --no-print-directory report DONT_USE="$(DONT_USE)"'
+
 cts: flow-home
-	test -f $(RESULTS)/3_place.odb
-	mkdir -p $(CTS_RESULTS)
-	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cts.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
-		BREHAT_REPORTS=$(ROOT)/$(CTS_BUILD)/reports do-cts
-	CLOCK_DB=$(CTS_RESULTS)/4_cts.odb CLOCK_REPORT=$(CTS_BUILD)/reports/clock.txt \
+	$(STAGE) $(notdir $(CTS_BUILD))-cts $(CTS_RESULTS)/4_cts.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
+		$(LAYOUT_MK) $(SDC) flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
+		$(wildcard flow/scripts/clock_*.tcl) -- \
+		bash -c 'mkdir -p $(CTS_RESULTS) && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/ && \
+		$(LAYOUT_ORFS) do-cts'
+	-CLOCK_DB=$(CTS_RESULTS)/4_cts.odb CLOCK_REPORT=$(CTS_REPORTS)/clock.txt \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
+
+grt: flow-home
+	$(STAGE) $(notdir $(CTS_BUILD))-grt $(CTS_RESULTS)/5_1_grt.odb $(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(LAYOUT_MK) -- \
+		$(LAYOUT_ORFS) do-5_1_grt
+
+# Detailed route, kept apart from the ECO's database
+route: flow-home
+	$(STAGE) $(notdir $(CTS_BUILD))-route $(CTS_RESULTS)/5_2_route_drt.odb $(CTS_RESULTS)/5_1_grt.odb $(LAYOUT_MK) -- \
+		bash -c '$(LAYOUT_ORFS) do-5_2_route && mv $(CTS_RESULTS)/5_2_route.odb $(CTS_RESULTS)/5_2_route_drt.odb'
+
+eco: flow-home
+	$(STAGE) $(notdir $(CTS_BUILD))-eco $(CTS_RESULTS)/5_2_route.odb $(CTS_RESULTS)/5_2_route_drt.odb $(CTS_RESULTS)/5_1_grt.sdc \
+		$(LAYOUT_MK) $(SDC) flow/scripts/eco.tcl -- \
+		$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+# Fill cells, final database, netlist, extraction and GDS
+final: flow-home
+	$(STAGE) $(notdir $(CTS_BUILD))-final $(CTS_RESULTS)/6_final.gds $(CTS_RESULTS)/5_2_route.odb $(LAYOUT_MK) -- \
+		$(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+		do-6_final.sdc do-6_report do-gds
+
+layout: placed
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory final
+
+# Hand-off views: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC
+# Each Liberty view is written in a session with its corner alone, since with
+# both loaded the fast view takes the slow clock-to-output.
+VIEWS        := build/views
+
+views: flow-home
+	$(STAGE) views $(VIEWS)/brehat_cfu.lef $(CTS_RESULTS)/6_final.odb $(CTS_RESULTS)/6_final.spef \
+		$(SDC) flow/scripts/views.tcl -- \
+		bash -c 'rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+		$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_view_ss \
+			CORNERS=slow BREHAT_VIEW_KIND=ss BREHAT_VIEWS=$(ROOT)/$(VIEWS) && \
+		$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_view_ff \
+			CORNERS=fast BREHAT_VIEW_KIND=ff BREHAT_VIEWS=$(ROOT)/$(VIEWS) && \
+		$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_view_shift \
+			CORNERS=slow BREHAT_VIEW_KIND=shift BREHAT_VIEWS=$(ROOT)/$(VIEWS) && \
+		cp $(CTS_RESULTS)/6_final.gds $(VIEWS)/brehat_cfu.gds && \
+		cp $(CTS_RESULTS)/6_final.v $(VIEWS)/brehat_cfu.v && \
+		cp $(CTS_RESULTS)/6_final.spef $(VIEWS)/brehat_cfu.spef'
+	python3 scripts/check_views.py $(VIEWS)
+
+# From a clean checkout to GDS, views, the signoff command and the project's
+# scripts; SIGNOFF_ARGS=--record writes runs/signoff.csv
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: flow-home
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory views
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Scan shift through every chain, of the placed database unless SCAN_DESIGN names another
 SCAN_DESIGN  ?= $(RESULTS)/3_place.odb
@@ -113,10 +190,3 @@ SCAN_DESIGN  ?= $(RESULTS)/3_place.odb
 .PHONY: scan-shift
 scan-shift: flow-home
 	scripts/scan_shift.sh $(SCAN_DESIGN) $(dir $(SCAN_DESIGN))scan_chains.txt
-
-# Global route with timing repair, from the clock-tree database of build/cts
-.PHONY: grt
-grt: flow-home
-	test -f $(CTS_RESULTS)/4_cts.odb
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cts.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
-		BREHAT_REPORTS=$(ROOT)/$(CTS_BUILD)/reports do-5_1_grt
