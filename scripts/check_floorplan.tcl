@@ -1,6 +1,7 @@
 # Floorplan and scan targets against the databases and the flow settings
 # Run from the project's root with openroad -exit -no_init; CHECK_RESULTS,
-# CHECK_CONFIG and CHECK_PDN name other inputs in place of the flow's own.
+# CHECK_CONFIG and CHECK_PDN name other inputs in place of the flow's own, and
+# CHECK_LAYOUT names a routed database to check in place of the placed one.
 
 set results build/flow/results/asap7/brehat_cfu/base
 if {[info exists ::env(CHECK_RESULTS)]} { set results $::env(CHECK_RESULTS) }
@@ -95,8 +96,9 @@ if {$block ne ""} {
     [um $block [$core dx]] [um $block [$core dy]] $utilization $aspect]
 }
 
-# Placed database
-set block [open_db $results/3_place.odb]
+# Placed or routed database
+set routed [info exists ::env(CHECK_LAYOUT)]
+set block [open_db [expr {$routed ? $::env(CHECK_LAYOUT) : "$results/3_place.odb"}]]
 if {$block eq ""} {
   set block NULL
 }
@@ -214,9 +216,23 @@ if {$block ne "NULL"} {
   }
   puts "pins: $counted signal ports checked"
 
+  # Outline and utilization
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} continue
+    set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+  }
+  puts [format "outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%.1f um2), aspect %.4f, utilization %.2f %%" \
+    [um $block [$die dx]] [um $block [$die dy]] [expr {[um $block [$die dx]] * [um $block [$die dy]]}] \
+    [um $block [$core dx]] [um $block [$core dy]] [expr {[um $block [$core dx]] * [um $block [$core dy]]}] \
+    [expr {double([$core dy]) / [$core dx]}] [expr {100.0 * $used / ([um $block [$core dx]] * [um $block [$core dy]])}]]
+  check {abs(double([$core dy]) / [$core dx] - $target_aspect) <= $aspect_tolerance} \
+    [format "outline: core aspect %.4f, not %.2f" [expr {double([$core dy]) / [$core dx]}] $target_aspect]
+
   # Supply layers
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {$routed || [$net getSigType] in {POWER GROUND}} continue
     check {[$net getWire] eq "NULL" && ![llength [$net getSWires]]} "routing: signal net [$net getName] has wires before routing"
   }
   set supply_layers {}

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/brehat_cfu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/brehat_cfu/base/6_final.odb"
-gds = "build/flow/results/asap7/brehat_cfu/base/6_final.gds"
+odb = "build/layout/results/asap7/brehat_cfu/base/6_final.odb"
+gds = "build/layout/results/asap7/brehat_cfu/base/6_final.gds"
 
 # Functional mode, scan_en held at 0
 [[mode]]

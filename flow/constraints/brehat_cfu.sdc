@@ -46,7 +46,11 @@ if {$mode eq "func"} {
 # Drivers and loads
 set inputs [all_inputs]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# Timing views are written without the input driver, because the model would
+# count its delay into every arc.
+if {![info exists ::BREHAT_VIEW]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
 set_load 4.0 $outputs
 set_load 10.0 [get_ports m_axis_*]
 
@@ -90,6 +94,8 @@ set_false_path -hold -from [get_ports rst_n]
 # Scan enable in the flow
 # In the flow scan_en is free, but its setup paths are real only in shift,
 # at ten times the period, so they are not repaired at the functional period.
+# The exception stands in the flow alone: sign-off's func mode holds scan_en
+# at 0, and its shift mode times these same paths at 10 ns without it.
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }

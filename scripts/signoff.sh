@@ -1,0 +1,66 @@
+#!/bin/bash
+# Sign-off of the final layout: the signoff command, then the project's own scripts
+#   scripts/signoff.sh [--record]
+# Every step runs even when an earlier one fails, and the summary lists each.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+layout=build/layout/results/asap7/brehat_cfu/base
+placed=build/flow/results/asap7/brehat_cfu/base
+out=build/signoff-scripts
+cores=${NUM_CORES:-8}
+record=()
+if [ "${1:-}" = --record ]; then
+  record=(--record)
+fi
+rm -rf "$out"
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start status
+  start=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
+    printf '%-12s PASS  %5d s  %s\n' "$name" $(($(date +%s) - start)) "$out/$name.log" | tee -a "$summary"
+  else
+    printf '%-12s FAIL  %5d s  %s (exit %d)\n' "$name" $(($(date +%s) - start)) "$out/$name.log" $status | tee -a "$summary"
+    failed=1
+  fi
+}
+
+# The command, both modes and every check group
+step signoff signoff run signoff/brehat_cfu.toml -j "$cores" --out build/signoff "${record[@]}"
+
+# Scan shift through every chain of the final netlist
+step scan-shift scripts/scan_shift.sh "$layout/6_final.odb" "$placed/scan_chains.txt"
+
+# No control output unknown after reset, on the final netlist
+step four-state env FOUR_STATE_BUILD=build/four_state_final scripts/four_state.sh --netlist "$layout/6_final.v"
+
+# Vt shares and typical leakage
+step vt-leakage env VT_DB="$layout/6_final.odb" VT_REPORT="$out/vt_leakage.txt" \
+  openroad -exit -no_init -no_splash scripts/vt_leakage.tcl
+
+# Insertion delay and skew with extracted parasitics
+step clock env CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" CLOCK_REPORT="$out/clock.txt" \
+  openroad -exit -no_init -no_splash -threads "$cores" scripts/clock_report.tcl
+
+# Outline, pin sides, macros, chains and utilization of the final database
+step outline env CHECK_LAYOUT="$layout/6_final.odb" \
+  openroad -exit -no_init -no_splash -threads "$cores" scripts/check_floorplan.tcl
+
+# Hand-off views
+step views python3 scripts/check_views.py build/views
+
+if [ $failed -ne 0 ]; then
+  echo "SIGNOFF SCRIPTS: a step failed, see $summary"
+  exit 1
+fi
+echo "SIGNOFF SCRIPTS: every step passed"
