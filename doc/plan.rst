@@ -62,8 +62,7 @@ stages of two 20-bit adders, about 32,000 cells here. With three lanes the
 design runs one modification every 42 cycles, the rate that the
 specification asks for. Two lanes would come nearer the cell estimate but
 give at least 60 cycles a modification (120 lane entries over two lanes),
-so ``LANES`` stays at 3. The RTL is not
-frozen yet.
+so ``LANES`` stays at 3.
 
 Outline
 -------
@@ -75,6 +74,35 @@ For place-3 that gives a core of 214.218 x 257.040 um (55,063 um2) inside a
 die of 218.538 x 261.360 um, against about 167 x 200 um that the 52,000-cell
 estimate gave. The outline is fixed at RTL freeze and recorded in the
 README.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 39d924d, the last commit that
+changed ``rtl/``. Later RTL changes need a reason from a report, a review or
+a failing test, and that reason goes into the commit message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At freeze
+   * - ``LANES``
+     - 3
+   * - synthesized cells
+     - 164,533, of which 7 are macros (Yosys, hierarchical, before scan)
+   * - synthesized area
+     - 27,655.1 um2 by Liberty, of which 7,584.2 um2 are macros; the
+       floorplan script counts 20,222.6 um2 of logic cells from their LEF
+       outlines, plus 1,521.3 um2 for the scan flops
+   * - core at 54% utilization
+     - 214.218 x 257.040 um, 55,062.6 um2
+   * - die
+     - 218.538 x 261.360 um, 57,117.1 um2
+
+The floorplan script still derives the outline from the synthesized area at
+54% utilization, so an RTL change that moves the area moves the outline, and
+the floorplan check holds it to 54% and an aspect of 1.2.
 
 .. list-table::
    :header-rows: 1

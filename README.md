@@ -76,8 +76,15 @@ KLayout, Python 3 with NumPy, ImageMagick for `make picture`, and the
 | `make ci` | the test command: the flow through detailed placement, the floorplan check and the early sign-off on the placed database, and beside them the sign-off of the lock, design, bench, coverage and mutants, the model checks, the unit benches and the four-state reset simulation |
 | `make model-check` | the model's unit tests, the column-table check and the cycle model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make cts`, `make grt` | clock tree and global route from the placed database, in `build/cts` |
+| `make layout` | placement when its inputs changed, then the clock tree, global route, detailed route, the timing ECO on the routed database, fill cells, extraction and GDS, in `build/layout` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | one stage of that sequence |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty (each written in a session with its corner alone), netlist, SPEF, and the SDC of each mode as timed |
 | `make vt-leakage`, `make scan-shift` | Vt shares and typical leakage; a scan shift through every chain |
-| `make signoff` | not written yet: every stage to GDS and the full sign-off run |
+| `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, outline, pin sides and utilization, and the views check (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
+
+Each layout stage runs again only when the content of its inputs has changed
+(`scripts/stage.sh` keeps a digest of them in `build/stamps`), so a fresh
+checkout over an existing build folder does not repeat hours of layout.
+Detailed routing of the full block takes about 40 GB of memory.
 
 Builds go to `build/`, which may be a link to a cache folder.
