@@ -1,6 +1,6 @@
 # Clock insertion delay and skew at SS, on a database with a built tree
-# CLOCK_DB=FILE.odb [CLOCK_INSERTION_PS=350] [CLOCK_SKEW_PS=80] [CLOCK_MACRO_OFFSET_PS=40]
-# [CLOCK_REPORT=FILE] openroad -exit -no_init scripts/clock_report.tcl
+# CLOCK_DB=FILE.odb [CLOCK_SPEF=FILE.spef] [CLOCK_INSERTION_PS=350] [CLOCK_SKEW_PS=80]
+# [CLOCK_MACRO_OFFSET_PS=40] [CLOCK_REPORT=FILE] openroad -exit -no_init scripts/clock_report.tcl
 
 proc fail {message} {
   puts "CLOCK REPORT FAIL: $message"
@@ -20,6 +20,7 @@ set insertion_limit [setting CLOCK_INSERTION_PS 350.0]
 set skew_limit [setting CLOCK_SKEW_PS 80.0]
 set offset_limit [setting CLOCK_MACRO_OFFSET_PS 40.0]
 set report_file [setting CLOCK_REPORT ""]
+set spef [setting CLOCK_SPEF ""]
 foreach limit [list $insertion_limit $skew_limit $offset_limit] {
   if {![string is double -strict $limit] || $limit < 0} {
     fail "limit '$limit' is not a number of ps"
@@ -27,6 +28,9 @@ foreach limit [list $insertion_limit $skew_limit $offset_limit] {
 }
 if {$database eq "" || ![file readable $database]} {
   fail "no readable database in CLOCK_DB ('$database')"
+}
+if {$spef ne "" && ![file readable $spef]} {
+  fail "no readable SPEF in CLOCK_SPEF ('$spef')"
 }
 if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set"
@@ -52,9 +56,21 @@ read_db $database
 set ::clock_tree_built 1
 source $root/flow/constraints/brehat_cfu.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Parasitics
+# Extracted ones when a SPEF is given, else the placement estimate with the
+# clock wires as M5. Only the slow corner is loaded, so the SPEF goes to it.
+if {$spef ne ""} {
+  if {[catch {read_spef $spef} message]} {
+    fail "read_spef $spef: $message"
+  }
+  set parasitics "parasitics from [file tail $spef]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics, clock wires as M5"
+}
 
 # Sinks
 # Every register and macro clock pin, clock gates aside. A clock pin that
@@ -155,8 +171,11 @@ foreach name $unclocked {
 # Report
 set sorted [lsort -real -stride 2 -index 1 [dict get $arrivals]]
 set lines {}
-lappend lines "Clock clk at SS (0.63 V, 100 C), late arrivals with OCV, placement parasitics, clock wires as M5"
+lappend lines "Clock clk at SS (0.63 V, 100 C), late arrivals with OCV, $parasitics"
 lappend lines "Database $database"
+if {$spef ne ""} {
+  lappend lines "SPEF $spef"
+}
 lappend lines ""
 lappend lines [format "%-24s %8s %8s %8s %8s" group pins min mean max]
 lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" registers [llength $register_arrivals] \

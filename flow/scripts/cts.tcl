@@ -1,4 +1,4 @@
-# Clock cells, wire model and macro clock pins ahead of the tree
+# Clock cells, gate clones and tree settings ahead of the tree builder
 
 # SLVT cells
 # Placement ran with RVT and LVT only, so the SLVT masters are added here and
@@ -12,14 +12,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock gates to LVT
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
     $inst swapMaster $gate_master
-    incr gates
+    lappend gates $inst
   }
 }
-puts "Clock gates moved to LVT: $gates"
+puts "Clock gates moved to LVT: [llength $gates]"
 
 # Clock wires
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
@@ -44,14 +44,90 @@ if {$macro_pins != 9} {
   error "cts.tcl: took $macro_pins macro clock pins off the clock, expected 9"
 }
 
+# Gate clones
+# The lane and head gates each clock registers spread over the whole die, and
+# one gate cannot drive that from one place without a deep tree of its own.
+# Each such gate is split into clones on the same CLK, ENA and SE nets, one
+# for every group of about 48 nearby registers, so that each clone sits near
+# its registers and drives a short local tree.
+proc split_sinks {sinks parts} {
+  if {$parts == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {round([llength $sorted] * double($first_parts) / $parts)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]
+}
+
+set group_size 48
+set split_above 200
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $split_above} {
+    continue
+  }
+  set parts [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set index 0
+  foreach part [split_sinks $sinks $parts] {
+    set xs [lmap sink $part {lindex $sink 1}]
+    set ys [lmap sink $part {lindex $sink 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      set clone $gate
+      set net $gated_net
+    } else {
+      set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "Clock gate clones: $clones"
+
+# Enable nets
+# Each split gate's enable now fans out to its clones across the die, so the
+# nets are buffered here, before the tree, rather than left to setup repair.
+estimate_parasitics -placement
+repair_design
+
 # Tree
-# SLVT buffers throughout, for speed. Leaf clusters of up to 24 registers,
-# against about 10 when sized by the buffers' load limit, take a level off
-# the trees under the lane gates, which hold 3,631 registers each.
+# SLVT buffers throughout, for speed. The builder finds the gated nets itself
+# and pads the shallower branches. Gates are clustered by up to eight within
+# 30 um, against its default of four within 168 um, to keep the leaf wires to
+# the gates short.
 set ::env(CTS_ARGS) [list \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL]
