@@ -329,8 +329,10 @@ Reset
 -----
 
 ``rst_n`` is asserted low asynchronously and released at any time. The
-synchronized reset asserts at the second rising edge of ``clk`` that sees
-``rst_n`` low and is released at the second edge that sees it high. From the
+synchronized reset asserts at the third rising edge of ``clk``, counted from
+the first edge that sees ``rst_n`` low, and is released at the third edge
+counted from the first that sees it high. A pulse that one edge sees is
+enough. From the
 edge at which it asserts, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
 and they stay low to the end of the first cycle after it is released, so no
 beat is taken or offered while the logic behind a port is in reset.

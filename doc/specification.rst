@@ -408,9 +408,13 @@ exactly on 42 cycles, one modification a slot, with no margin.
 Clocks, reset and test
 ----------------------
 
-There is one clock, ``clk``. ``rst_n`` passes through a two-stage
+There is one clock, ``clk``. ``rst_n`` passes through a three-stage
 synchronizer (``cfu_reset_sync``), and every register that needs a reset
-takes the synchronized reset synchronously. Datapath registers have no reset.
+takes the synchronized reset from its third stage synchronously. Datapath
+registers have no reset. The port handshakes are blocked from the second
+stage, one edge ahead of the logic. The first stage may be metastable, so it
+feeds the second alone; a two-stage synchronizer would have had to feed the
+port block from its first stage.
 
 Registers are grouped behind clock gates (``cfu_clock_gate``, one ICGx1 each)
 whose test enable is ``scan_en``. The synchronized reset is ORed into every

@@ -35,9 +35,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, released through the two-stage synchronizer u_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer stages take scan data on SI, and rst_n stays released"

@@ -110,6 +110,7 @@ module brehat_cfu_tb;
   // Reset model
   bit sync_stage1;
   bit sync_stage2;
+  bit sync_stage3;
   bit clearing;
   bit quiet_prev;
   bit judging;
@@ -340,6 +341,7 @@ module brehat_cfu_tb;
     finish_now = 1'b0;
     sync_stage1 = 1'b0;
     sync_stage2 = 1'b0;
+    sync_stage3 = 1'b0;
     clearing = 1'b0;
     quiet_prev = 1'b0;
     judging = 1'b0;
@@ -614,7 +616,7 @@ module brehat_cfu_tb;
         count_left--;
         if (count_left <= 0) begin
           next_rst_n = 1'b1;
-          count_left = 2;
+          count_left = 3;
           state = LEAVE_RESET;
         end
       end
@@ -796,8 +798,9 @@ module brehat_cfu_tb;
       ingress_taken = judging && s_axis_tvalid && s_axis_tready;
       egress_taken = judging && m_axis_tvalid && m_axis_tready;
 
-      // The synchronised reset asserts two edges after rst_n falls, and registers clear at the edge after that.
-      clearing = sync_stage2;
+      // The synchronized reset asserts at the third edge that sees rst_n low, and registers clear at the edge after that.
+      clearing = sync_stage3;
+      sync_stage3 = sync_stage2;
       sync_stage2 = sync_stage1;
       sync_stage1 = !rst_n;
 
@@ -808,7 +811,7 @@ module brehat_cfu_tb;
         note_ingress_beat();
       if (egress_taken)
         check_egress_beat();
-      if (sync_stage2 && !clearing)
+      if (sync_stage3 && !clearing)
         apply_reset();
       if (clearing)
         reset_acted = 1'b1;
@@ -818,7 +821,7 @@ module brehat_cfu_tb;
       watch(ingress_taken, egress_taken);
 
       // Both ports stay quiet from the edge the reset asserts until the cycle after it ends.
-      quiet_prev = clearing || sync_stage2;
+      quiet_prev = clearing || sync_stage3;
       held_prev = judging && m_axis_tvalid && !m_axis_tready;
       tdata_prev = m_axis_tdata;
       tuser_prev = m_axis_tuser;

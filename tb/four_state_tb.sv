@@ -60,10 +60,10 @@ module four_state_tb;
                  s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser);
     end
 
-    // The block clears its registers at the third edge that sees rst_n low.
+    // The block clears its registers at the fourth edge that sees rst_n low.
     if (!rst_n)
       edges_in_reset = edges_in_reset + 1;
-    if (edges_in_reset >= 3)
+    if (edges_in_reset >= 4)
       reset_acted = 1'b1;
 
     if (reset_acted && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin

@@ -79,13 +79,14 @@ module shell_tb;
       void'(transmit_queue.pop_front());
       presenting = 0;
     end
-    if (s_axis_tvalid && !s_axis_tready && reset_history[1] && reset_history[2]) begin
+    if (s_axis_tvalid && !s_axis_tready && reset_history[2] && reset_history[3]) begin
       ingress_stall_cycles <= ingress_stall_cycles + 1;
     end
     if (!rst_n) begin
       transmit_queue.delete();
       presenting = 0;
-    end else if (!presenting && reset_history[0] && transmit_queue.size() != 0 && $urandom_range(99) < valid_percent) begin
+    end else if (!presenting && reset_history[0] && reset_history[1] && transmit_queue.size() != 0
+                 && $urandom_range(99) < valid_percent) begin
       presenting = 1;
     end
     s_axis_tvalid <= presenting;
@@ -131,8 +132,8 @@ module shell_tb;
   always @(posedge clk) begin
     bit blocked;
     // from the edge the reset takes effect to the end of the first cycle after it
-    blocked = !reset_history[1] || !reset_history[2];
-    if (cycle < 4) begin
+    blocked = !reset_history[2] || !reset_history[3];
+    if (cycle < 3) begin
       // power-up, the synchronizer is not yet filled
     end else if (blocked && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       fail($sformatf("tready %b, tvalid %b during reset", s_axis_tready, m_axis_tvalid));
@@ -196,7 +197,7 @@ module shell_tb;
     end
 
     // Responses queued before a reset may be cut or lost.
-    if (!reset_history[0]) begin
+    if (!reset_history[1]) begin
       for (int k = 0; k < 2; k++) begin
         expect_user[k].delete();
         expect_length[k].delete();
@@ -221,7 +222,7 @@ module shell_tb;
   longint cover_interlock = 0;
 
   always @(posedge clk) begin
-    if (reset_history[1] && reset_history[2]) begin
+    if (reset_history[2] && reset_history[3]) begin
       cover_side_conflict += dut.u_egress.read_request && dut.u_egress.load_write_request;
       cover_response_full += !dut.u_egress.response_ready;
       cover_queue_full += dut.u_ingress.queue_valid[15];
@@ -520,7 +521,7 @@ module shell_tb;
     test_name = $sformatf("after %s", test_name);
   endtask
 
-  // Drive rst_n low for `cycles` edges. Returns between the first and second
+  // Drive rst_n low for `cycles` edges. Returns between the second and third
   // edge with rst_n high, so the next packet is presented in the first cycle
   // after the block leaves reset.
   task automatic apply_reset(int cycles);
@@ -529,7 +530,7 @@ module shell_tb;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     model_reset();
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     @(negedge clk);
   endtask
 
@@ -899,7 +900,7 @@ module shell_tb;
     rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     @(negedge clk);
 
     test_registers();
