@@ -78,9 +78,12 @@ README.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 39d924d, the last commit that
-changed ``rtl/``. Later RTL changes need a reason from a report, a review or
-a failing test, and that reason goes into the commit message.
+The RTL is frozen as it stands at commit 3301af2. That commit made the
+reset synchronizer three stages deep, because the sign-off crossings check
+found its first stage feeding the port block (``u_egress.m_axis_tvalid``
+and 22 more registers); the figures below are from the synthesis of that
+RTL. Later RTL changes need a reason from a report, a review or a failing
+test, and that reason goes into the commit message.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +93,11 @@ a failing test, and that reason goes into the commit message.
    * - ``LANES``
      - 3
    * - synthesized cells
-     - 164,533, of which 7 are macros (Yosys, hierarchical, before scan)
+     - 164,571, of which 7 are macros (Yosys, hierarchical, before scan)
    * - synthesized area
-     - 27,655.1 um2 by Liberty, of which 7,584.2 um2 are macros; the
-       floorplan script counts 20,222.6 um2 of logic cells from their LEF
-       outlines, plus 1,521.3 um2 for the scan flops
+     - 27,657.1 um2 by Liberty, of which 7,584.2 um2 are macros; the
+       floorplan script counts 20,224.6 um2 of logic cells from their LEF
+       outlines, plus 1,521.4 um2 for the 20,869 scan flops
    * - core at 54% utilization
      - 214.218 x 257.040 um, 55,062.6 um2
    * - die

@@ -2,7 +2,7 @@ Run cts-3: clock gates split by location
 ========================================
 
 Made with ``make cts CTS_BUILD=build/cts-b NUM_CORES=4`` on the placed
-database of place-3, with the tree script of commit following this record.
+database of place-3, with the tree script of commit eef3167.
 The clock report uses placement parasitics with clock wires as M5.
 
 The causes named in cts-1 were measured first. A hand-built trunk from the

@@ -22,13 +22,9 @@ proc report_slacks {report label} {
   }
 }
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
-
 # Extracted slack
-extract
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slacks $report routed
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.0}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 0.0}]
@@ -93,6 +89,6 @@ global_connect
 
 # Database before extraction, which drops the router's patches
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-extract
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slacks $report eco
 close $report
