@@ -128,7 +128,8 @@ cts: flow-home
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
 
 grt: flow-home
-	$(STAGE) $(notdir $(CTS_BUILD))-grt $(CTS_RESULTS)/5_1_grt.odb $(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(LAYOUT_MK) -- \
+	$(STAGE) $(notdir $(CTS_BUILD))-grt $(CTS_RESULTS)/5_1_grt.odb $(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(LAYOUT_MK) \
+		flow/scripts/route_layers.tcl -- \
 		$(LAYOUT_ORFS) do-5_1_grt
 
 # Detailed route, kept apart from the ECO's database
