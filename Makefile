@@ -19,15 +19,15 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The flow is called as a plain command, not as $(MAKE), so that make -n
 # prints the stage commands, which move and remove databases, without running them.
-ORFS = make --no-print-directory -C $(FLOW_HOME) \
+FLOW = make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(ROOT)/$(BUILD) \
 	BREHAT_ROOT=$(ROOT) \
 	BREHAT_REPORTS=$(ROOT)/$(REPORTS) \
 	BREHAT_UNITS="$(UNITS)" \
 	VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))" \
-	DONT_USE_CELLS="$(DONT_USE)" \
-	NUM_CORES=$(NUM_CORES)
+	DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(FLOW) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all flow-home synth floorplan place report check-floorplan signoff-bench signoff-early model-check unit-tests four-state ci picture vt-leakage clean
 
@@ -103,8 +103,13 @@ clean:
 CTS_BUILD    := build/layout
 CTS_RESULTS  := $(CTS_BUILD)/results/asap7/brehat_cfu/base
 CTS_REPORTS  := $(CTS_BUILD)/reports
-LAYOUT_ORFS   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/route.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
-	BREHAT_REPORTS=$(ROOT)/$(CTS_REPORTS)
+LAYOUT_ORFS   = $(FLOW) DESIGN_CONFIG=$(ROOT)/flow/route.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
+	BREHAT_REPORTS=$(ROOT)/$(CTS_REPORTS) NUM_CORES=$(LAYOUT_CORES)
+
+# Thread counts are pinned for each stage, so that a stage repeats exactly
+# and its stamp does not depend on the NUM_CORES of the call.
+LAYOUT_CORES := 6
+ROUTE_CORES  := 12
 STAGE        := scripts/stage.sh
 SDC          := flow/constraints/brehat_cfu.sdc
 PLACE_INPUTS := $(RTL_FILES) flow/config.mk $(SDC) scripts/unit_area.py \
@@ -135,7 +140,7 @@ grt: flow-home
 # Detailed route, kept apart from the ECO's database
 route: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-route $(CTS_RESULTS)/5_2_route_drt.odb $(CTS_RESULTS)/5_1_grt.odb $(LAYOUT_MK) -- \
-		bash -c '$(LAYOUT_ORFS) do-5_2_route && mv $(CTS_RESULTS)/5_2_route.odb $(CTS_RESULTS)/5_2_route_drt.odb'
+		bash -c '$(LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && mv $(CTS_RESULTS)/5_2_route.odb $(CTS_RESULTS)/5_2_route_drt.odb'
 
 eco: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-eco $(CTS_RESULTS)/5_2_route.odb $(CTS_RESULTS)/5_2_route_drt.odb $(CTS_RESULTS)/5_1_grt.sdc \
