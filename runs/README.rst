@@ -81,5 +81,46 @@ reached yet.
      - not recorded
      - ``grt-1.rst``
 
+   * - cts-3
+     - eef3167
+     - clock tree and repair
+     - -0.5 / -0.5
+     - +9.9
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``cts-3.rst``
+   * - route-1
+     - 622bd74
+     - first detailed-route pass, stopped
+     - not timed
+     - not timed
+     - 0 (grt-1)
+     - 41,556 after the first pass
+     - not recorded
+     - not recorded
+     - ``route-1.rst``
+   * - place-4
+     - 3301af2
+     - detailed placement
+     - +0.3 / 0.0
+     - -6.5
+     - not routed
+     - not routed
+     - 163,671
+     - 21,756.6
+     - none, the flow of place-3 on the frozen RTL
+   * - cts-4
+     - 40ca3bf
+     - clock tree and repair
+     - -0.6 / -1.1
+     - +9.5
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``layout-1.rst``
+
 place-1 was made with an earlier state of the flow's synthesis settings,
 before they were committed; only its summary lines were kept.
