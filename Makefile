@@ -150,7 +150,7 @@ eco: flow-home
 # Fill cells, final database, netlist, extraction and GDS
 final: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-final $(CTS_RESULTS)/6_final.gds $(CTS_RESULTS)/5_2_route.odb $(LAYOUT_MK) -- \
-		$(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+		env QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 		do-6_final.sdc do-6_report do-gds
 
 layout: placed
