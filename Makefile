@@ -180,6 +180,15 @@ views: flow-home
 		cp $(CTS_RESULTS)/6_final.spef $(VIEWS)/brehat_cfu.spef'
 	python3 scripts/check_views.py $(VIEWS)
 
+# The README's layout picture, from the final database (ImageMagick from the distribution)
+PICTURE_STEM ?= 6_final
+
+.PHONY: layout-picture
+layout-picture: flow-home
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=7_picture PICTURE_STEM=$(PICTURE_STEM)
+	/usr/bin/convert $(CTS_REPORTS)/layout.png -resize 520x -colors 16 -strip png8:doc/layout.png
+
 # From a clean checkout to GDS, views, the signoff command and the project's
 # scripts; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_ARGS ?=
