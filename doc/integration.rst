@@ -11,7 +11,9 @@ Clock and reset
 * ``clk`` is the core clock, 941 ps, and enters at the southwest corner,
   where the baseband clock spine ends. Its insertion delay inside the block
   is at most 350 ps from the pin, for balancing with the neighbours.
-* ``rst_n`` is asynchronous and synchronized inside. The channel predictor's
+* ``rst_n`` is asynchronous and synchronized inside by three stages, so the
+  block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
+  reset at the third edge after it rises. The channel predictor's
   and the weight engine's AXI4-Stream interfaces must be reset by the same
   signal, as ARESETn resets AXI4-Stream, because a factor cut in mid-packet
   by a reset has no ``tlast``.
@@ -60,3 +62,34 @@ The block's supply pins are on M9. The static drop inside the block is held
 to 3% of the supply, counting 4 mW for each factor bank and 2 mW for each
 register file, so the chip's grid must leave the rest of its budget for its
 own drop.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``brehat_cfu.gds``
+     - layout, with the macros' abstracts as the platform ships them
+   * - ``brehat_cfu.lef``
+     - abstract, signal pins on M4 to M6, supply pins on M9
+   * - ``brehat_cfu_ss.lib``, ``brehat_cfu_ff.lib``
+     - timing models at SS and FF, each written in a session with its corner
+       alone and from constraints without input drivers, so the top counts
+       its own drivers once
+   * - ``brehat_cfu.v``
+     - final netlist, without fill and tap cells
+   * - ``brehat_cfu.spef``
+     - extracted parasitics
+   * - ``brehat_cfu.func.sdc``, ``brehat_cfu.shift.sdc``
+     - the constraints of each mode as timed, with the port budgets resolved
+       against the block's clock arrival
+
+The timing models carry the block's clock latency inside them, so the top
+balances its tree against the latency that the views give.
+

@@ -1,6 +1,10 @@
 include = "signoff/brehat_cfu.limits.toml"
 design = "design.json"
 
+# The block has about three times the cells of the estimate, so every tool
+# gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/brehat_cfu/base/1_2_yosys.v"
 odb = "build/layout/results/asap7/brehat_cfu/base/6_final.odb"
