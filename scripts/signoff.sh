@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off of the final layout: the signoff command, then the project's own scripts
+# Sign-off of the final layout: the signoff command and the project's own scripts beside it
 #   scripts/signoff.sh [--record]
 # Every step runs even when an earlier one fails, and the summary lists each.
 set -uo pipefail
@@ -35,8 +35,11 @@ step() {
   fi
 }
 
-# The command, both modes and every check group
-step signoff signoff run signoff/brehat_cfu.toml -j "$cores" --out build/signoff "${record[@]}"
+# The command, both modes and every check group, with the project's own
+# scripts beside it
+signoff run signoff/brehat_cfu.toml -j "$cores" --out build/signoff "${record[@]}" > "$out/signoff.log" 2>&1 &
+signoff_job=$!
+start_signoff=$(date +%s)
 
 # Scan shift through every chain of the final netlist
 step scan-shift scripts/scan_shift.sh "$layout/6_final.odb" "$placed/scan_chains.txt"
@@ -50,14 +53,25 @@ step vt-leakage env VT_DB="$layout/6_final.odb" VT_REPORT="$out/vt_leakage.txt" 
 
 # Insertion delay and skew with extracted parasitics
 step clock env CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" CLOCK_REPORT="$out/clock.txt" \
-  openroad -exit -no_init -no_splash -threads "$cores" scripts/clock_report.tcl
+  openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
 
 # Outline, pin sides, macros, chains and utilization of the final database
 step outline env CHECK_LAYOUT="$layout/6_final.odb" \
-  openroad -exit -no_init -no_splash -threads "$cores" scripts/check_floorplan.tcl
+  openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl
 
 # Hand-off views
 step views python3 scripts/check_views.py build/views
+
+# The command's verdict; OPEN exits 0 like PASS, so the verdict line decides
+wait $signoff_job
+status=$?
+verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
+if [ $status -eq 0 ] && [ "${verdict%% *}" = SIGNOFF ] && [ "$(echo "$verdict" | cut -d' ' -f2)" = PASS ]; then
+  printf '%-12s PASS  %5d s  %s\n' signoff $(($(date +%s) - start_signoff)) "$verdict" | tee -a "$summary"
+else
+  printf '%-12s FAIL  %5d s  %s (exit %d)\n' signoff $(($(date +%s) - start_signoff)) "${verdict:-no verdict}" $status | tee -a "$summary"
+  failed=1
+fi
 
 if [ $failed -ne 0 ]; then
   echo "SIGNOFF SCRIPTS: a step failed, see $summary"
