@@ -83,10 +83,7 @@ puts $report "cells added $changed, nets rerouted [dict size $touched]"
 # The routed wires fill M2 and M3, so the incremental global route reports
 # congestion on a handful of changed nets; the detailed router settles them.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 global_connect
 
 # Database before extraction, which drops the router's patches
