@@ -37,7 +37,7 @@ step() {
 
 # The command, both modes and every check group, with the project's own
 # scripts beside it
-# Each of its tools loads the whole block (5 to 10 GB), so it runs at most
+# Each of its tools loads the whole block, so it runs at most
 # eight at a time on a 48 GB machine.
 signoff run signoff/brehat_cfu.toml -j $((cores < 8 ? cores : 8)) --out build/signoff "${record[@]}" > "$out/signoff.log" 2>&1 &
 signoff_job=$!
