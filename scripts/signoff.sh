@@ -1,7 +1,9 @@
 #!/bin/bash
 # Sign-off of the final layout: the signoff command and the project's own scripts beside it
-#   scripts/signoff.sh [--record]
+#   scripts/signoff.sh [--record | --scripts-only]
 # Every step runs even when an earlier one fails, and the summary lists each.
+# --scripts-only runs the project's scripts alone, beside a signoff run
+# started by hand.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,9 +13,13 @@ placed=build/flow/results/asap7/brehat_cfu/base
 out=build/signoff-scripts
 cores=${NUM_CORES:-8}
 record=()
-if [ "${1:-}" = --record ]; then
-  record=(--record)
-fi
+command=1
+case "${1:-}" in
+  --record) record=(--record) ;;
+  --scripts-only) command=0 ;;
+  "") ;;
+  *) echo "signoff.sh: unknown option $1" >&2; exit 2 ;;
+esac
 rm -rf "$out"
 mkdir -p "$out"
 summary=$out/summary.txt
@@ -39,9 +45,11 @@ step() {
 # scripts beside it
 # Each of its tools loads the whole block, so it runs at most
 # eight at a time on a 48 GB machine.
-signoff run signoff/brehat_cfu.toml -j $((cores < 8 ? cores : 8)) --out build/signoff "${record[@]}" > "$out/signoff.log" 2>&1 &
-signoff_job=$!
-start_signoff=$(date +%s)
+if [ $command -eq 1 ]; then
+  signoff run signoff/brehat_cfu.toml -j $((cores < 8 ? cores : 8)) --out build/signoff "${record[@]}" > "$out/signoff.log" 2>&1 &
+  signoff_job=$!
+  start_signoff=$(date +%s)
+fi
 
 # Scan shift through every chain of the final netlist
 step scan-shift scripts/scan_shift.sh "$layout/6_final.odb" "$placed/scan_chains.txt"
@@ -65,6 +73,11 @@ step outline env CHECK_LAYOUT="$layout/6_final.odb" \
 step views python3 scripts/check_views.py build/views
 
 # The command's verdict; OPEN exits 0 like PASS, so the verdict line decides
+if [ $command -eq 0 ]; then
+  [ $failed -eq 0 ] || { echo "SIGNOFF SCRIPTS: a step failed, see $summary"; exit 1; }
+  echo "SIGNOFF SCRIPTS: every step passed, the signoff command was not run"
+  exit 0
+fi
 wait $signoff_job
 status=$?
 verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
