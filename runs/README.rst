@@ -4,8 +4,8 @@ Runs
 One row for each run of the flow that decided something, newest last.
 Times are at SS with 5% OCV and 10% on the macros, hold at FF; placement
 figures use placement parasitics and ideal clocks. Overflow comes from
-global routing and DRC counts from detailed routing, which no run has
-reached yet.
+global routing and DRC counts from detailed routing and, for layout-1, from
+the sign-off run's KLayout deck.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,31 @@ reached yet.
      - not recorded
      - not recorded
      - ``layout-1.rst``
+
+   * - grt-2
+     - 40ca3bf
+     - global route and repair
+     - +0.489 / 0.0
+     - repaired with 10 ps margin
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - ``layout-1.rst``
+   * - layout-1
+     - 40ca3bf
+     - detailed route, final, GDS, full sign-off run
+     - -16.9 / -58.6 (sign-off)
+     - -4.3 (sign-off)
+     - 0 (grt-2)
+     - 0 from the router; in sign-off only the 16 rules that stock blocks
+       break (90,588 markers on 119 of 594 windows)
+     - 171,087
+     - 22,901.9
+     - ``layout-1.rst``
+
+``signoff.csv`` holds the figures of the first full sign-off run (layout-1),
+written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 place-1 was made with an earlier state of the flow's synthesis settings,
 before they were committed; only its summary lines were kept.

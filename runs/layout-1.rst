@@ -111,3 +111,52 @@ For the next layout the margin moves ahead of routing: a hold margin of
 about 45 ps in the tree and global-route repair, which the 67.9 ps of
 setup slack can pay for, and the ECO's router at the routing stage's 12
 threads for what is left.
+
+Sign-off
+--------
+
+``make views`` wrote the hand-off views (views check: 14 ports,
+clock-to-output 1,012.6 ps at SS and 540.8 ps at FF), and ``signoff run
+signoff/brehat_cfu.toml -j 8 --out build/signoff --record`` ran on the final
+database beside ``scripts/signoff.sh --scripts-only``. The command was
+started by hand rather than by ``make signoff``, because the make sequence
+would have run the stopped ECO stage first.
+
+.. code-block:: text
+
+   SIGNOFF FAIL brehat_cfu (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+   clocks, record; open: size, slack, electrical
+   fail setup/func/SS: -0.016898 ns, 12 of 42910 endpoints miss
+   fail hold/func/FF: -0.004339 ns, 3 of 42909 endpoints miss
+   fail slew/func/SS: 203 pins over; worst u_core/_16646_/B 0.6852 ns (at most 0.32)
+   note: 90588 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every failed check failed only on its pending row, written before there was
+a layout, under which nothing failed any more; the pending list now holds
+the three open checks and the project's own misses instead. The sign-off
+run read hold as -4.3 ps and setup as -16.9 ps (12 endpoints into bank 4's
+write data), where the ECO session had read -34.9 ps and +67.9 ps on the
+database before fill, with the flow's own extraction and its constraints
+(``scan_en`` free). The difference was not analysed; the next ECO should
+read the sign-off run's parasitics and paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Project script
+     - Result
+   * - scan shift, final netlist (Verilator)
+     - pass, 16 chains, 20,869 flops
+   * - four-state reset simulation, final netlist (Icarus)
+     - pass
+   * - Vt shares and typical leakage
+     - SLVT 1.4%, LVT 12.6%, RVT 86.0% of 171,087 logic cells; 1.042 mW
+       (cells 0.140, macros 0.902)
+   * - clock report, extracted
+     - fail: insertion 392.4 ps (registers 323.1 to 392.4), skew 69.4 ps,
+       bank 2's clock pin 44.2 ps ahead of its read registers
+   * - outline, pins, macros, chains
+     - pass, utilization 55.79% routed
+   * - views
+     - pass

@@ -8,45 +8,52 @@ head and three rotation lanes). It is one flat hard block, `brehat_cfu`, on
 ASAP7 at 1.0625 GHz (941 ps), with five 256x128 factor banks and two 128x64
 vector register files.
 
-![Placed layout](doc/placement.png)
+![Routed layout](doc/layout.png)
 
-*The placed block, run place-3 at commit 39d924d: the five factor banks along
-the north edge, the two register files on the west edge, egress pins on the
-north edge, ingress pins on the west edge, scan pins on the south edge and
-the clock at the southwest corner.*
+*The routed block, run layout-1 (layout stages of commit 40ca3bf on the
+frozen RTL of 3301af2), signal wires without the supply grid: the five
+factor banks along the north edge, the two register files on the west
+edge, egress pins on the north edge, ingress pins on the west edge, scan
+pins on the south edge and the clock at the southwest corner.*
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the reference model
-are complete, and the flow runs through detailed placement in CI. Outside
-CI a first clock tree and a global route are built; the tree misses its
-budget, and detailed routing and the layout checks are still to come. Open
-items stand in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit 3301af2 with
+`LANES` = 3 (see `doc/plan.rst`), and the block has been taken to GDS once
+(run layout-1): detailed routing ends without a violation, and the first
+full `signoff` run on that layout ended `SIGNOFF FAIL`, because the
+pending list still named checks that had nothing to judge before the
+layout existed. `signoff/pending` now lists what that run found open.
+Figures marked layout-1 come from that run's database; sign-off figures
+are from `signoff run` on it, the others from the project's own scripts.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained rate | at most 42 cycles a modification | 42.0 | bench workload, 39d924d | met, no margin |
-| Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 39d924d | met |
-| Clock, setup at SS with OCV | 941 ps | +0.012 ps after global route and repair, global-route parasitics, with rst_n bounded by its set_max_delay alone (an SDC since reverted, see `runs/cts-2.rst`); with the committed SDC the reset path read -16.0 ps after the tree | grt-1 (622bd74), cts-1 (39d924d) | open |
-| Hold at FF | no violation | +9.7 ps after the tree and repair, placement parasitics | cts-2, 622bd74 | met before routing only |
-| Insertion delay, skew | 350 ps, 80 ps | 517.1 ps, 132.5 ps | cts-2, 622bd74 | missed |
-| SLVT share | at most 35% | 0.0% placed, 0.9% after the tree | place-3, cts-1, 39d924d | met before routing |
-| RVT share | at least 30% | 87.4% placed, 86.9% after the tree | place-3, cts-1, 39d924d | met before routing |
-| Typical-corner leakage | recorded | cells 0.032 mW placed, 0.085 mW after the tree; macros 0.902 mW (typical-only views, an estimate) | place-3, cts-1, 39d924d (`make vt-leakage`) | recorded before timing closure |
-| Utilization at the floorplan | 54% | 53.73% | place-3, 39d924d | met |
-| Outline aspect | height 1.2 x width | 1.1999 (core 214.218 x 257.040 um) | place-3, 39d924d | met |
-| Pin sides | clock and reset southwest, ingress west, egress north | as specified | place-3, 39d924d | met |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 without overflow (21% usage), grid to M9 | grt-1, 622bd74 | not yet detailed-routed |
-| Static IR drop | 3% per rail | not measured | | open |
-| Full scan | 16 chains, every register | 16 chains of 1,304 or 1,305 flops (20,868), shift simulation passes | place-3, 39d924d (`make scan-shift`) | met at placement |
-| Cell count | about 52,000 | 163,682 placed logic cells | place-3, 39d924d | missed |
-| Sign-off | `SIGNOFF PASS` | lock, design, bench, coverage, mutants pass; layout checks not run | CI, 39d924d | open |
+| Sustained rate | at most 42 cycles a modification | 42.0 | bench workload, 3301af2 | met, no margin |
+| Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | -16.9 ps, 12 endpoints into bank 4's write data | layout-1, sign-off | missed |
+| Hold at FF, extracted | no violation | -4.3 ps, 3 endpoints on scan inputs, in func and shift | layout-1, sign-off | missed |
+| Insertion delay | at most 350 ps | 392.4 ps (extracted); 431.1 ps at the tree with placement parasitics | layout-1 (`scripts/clock_report.tcl`), cts-4 | missed |
+| Skew | at most 80 ps | 69.4 ps (extracted) | layout-1 | met |
+| Macro clock pins | within 40 ps of their read registers | bank 2 at -44.2 ps, the other eight within 29 ps | layout-1 | missed |
+| SLVT share | at most 35% | 1.4% | layout-1 (`scripts/vt_leakage.tcl`) | met |
+| RVT share | at least 30% | 86.0% | layout-1 | met |
+| Typical-corner leakage | recorded | 1.042 mW: cells 0.140 mW, macros 0.902 mW (typical-only views, an estimate) | layout-1; placed 0.032 mW (place-3) | recorded at hand-off |
+| Utilization | 54% at the floorplan | 53.70% at the floorplan, 55.79% routed with taps, tree and repair | place-4, layout-1 | met |
+| Outline | height 1.2 x width | core 214.218 x 257.040 um (aspect 1.1999), die 218.538 x 261.360 um | layout-1 | met |
+| Pin sides | clock and reset southwest, ingress west, egress north, scan south | as specified | layout-1 (`scripts/check_floorplan.tcl`) | met |
+| Signal layers | M2 to M7, M8 and M9 power | detailed route on M2 to M7 without a violation, grid to M9 | layout-1 | met |
+| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.33%, fed over the M9 pins, macros at 4 and 2 mW, 154.8 mW in all on the workload | layout-1, sign-off | met |
+| Slew | Liberty and SDC limits | 203 pins over at SS, worst 0.685 ns against 0.32 ns | layout-1, sign-off | missed |
+| Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist | layout-1 (`scripts/scan_shift.sh`) | met |
+| Cell count | about 52,000 | 163,671 placed logic cells; sign-off counts 158,150 in the synthesized netlist against its bar of 156,000 | place-4, layout-1 | missed |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 9 checks passed outright and 18 more failed only on a pending row with nothing left under it; size, slack and electrical open; DRC only in the 16 rules that stock blocks break too (119 of 594 windows); LVS, routing, equivalence, crossings and IR pass | layout-1 | open |
 
-The cell count is three times the estimate, and over the 156,000 that the
-sign-off size check allows (1.5 times the planned 104,000). The 20,868
-pipeline flops and the twenty-bit adders of the head and three lanes take
-most of it; three lanes is the smallest count that gives 42 cycles a
-modification. See `doc/plan.rst` and `runs/`.
+The cell count is three times the estimate. The 20,869 pipeline flops and
+the twenty-bit adders of the head and three lanes take most of it; three
+lanes is the smallest count that gives 42 cycles a modification. Detailed
+routing of the full block takes about 49 GB of memory and 90 minutes at 12
+threads. See `doc/plan.rst` and `runs/`.
 
 ## Layout of the repository
 
@@ -85,6 +92,7 @@ KLayout, Python 3 with NumPy, ImageMagick for `make picture`, and the
 Each layout stage runs again only when the content of its inputs has changed
 (`scripts/stage.sh` keeps a digest of them in `build/stamps`), so a fresh
 checkout over an existing build folder does not repeat hours of layout.
-Detailed routing of the full block takes about 40 GB of memory.
+Detailed routing of the full block takes about 49 GB of memory, so a machine
+with 48 GB needs swap beside it.
 
 Builds go to `build/`, which may be a link to a cache folder.
