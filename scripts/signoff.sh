@@ -73,23 +73,25 @@ step outline env CHECK_LAYOUT="$layout/6_final.odb" \
 step views python3 scripts/check_views.py build/views
 
 # The command's verdict; OPEN exits 0 like PASS, so the verdict line decides
-if [ $command -eq 0 ]; then
-  [ $failed -eq 0 ] || { echo "SIGNOFF SCRIPTS: a step failed, see $summary"; exit 1; }
-  echo "SIGNOFF SCRIPTS: every step passed, the signoff command was not run"
-  exit 0
-fi
-wait $signoff_job
-status=$?
-verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
-if [ $status -eq 0 ] && [ "${verdict%% *}" = SIGNOFF ] && [ "$(echo "$verdict" | cut -d' ' -f2)" = PASS ]; then
-  printf '%-12s PASS  %5d s  %s\n' signoff $(($(date +%s) - start_signoff)) "$verdict" | tee -a "$summary"
-else
-  printf '%-12s FAIL  %5d s  %s (exit %d)\n' signoff $(($(date +%s) - start_signoff)) "${verdict:-no verdict}" $status | tee -a "$summary"
-  failed=1
+if [ $command -eq 1 ]; then
+  wait $signoff_job
+  status=$?
+  verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
+  result=FAIL
+  if [ $status -eq 0 ] && [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF PASS "* ]]; then
+    result=PASS
+  else
+    failed=1
+  fi
+  printf '%-12s %s  %5d s  %s (exit %d)\n' signoff $result $(($(date +%s) - start_signoff)) "${verdict:-no verdict}" $status | tee -a "$summary"
 fi
 
 if [ $failed -ne 0 ]; then
   echo "SIGNOFF SCRIPTS: a step failed, see $summary"
   exit 1
 fi
-echo "SIGNOFF SCRIPTS: every step passed"
+if [ $command -eq 0 ]; then
+  echo "SIGNOFF SCRIPTS: every step passed, the signoff command was not run"
+else
+  echo "SIGNOFF SCRIPTS: every step passed"
+fi
