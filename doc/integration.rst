@@ -9,8 +9,10 @@ Clock and reset
 ---------------
 
 * ``clk`` is the core clock, 941 ps, and enters at the southwest corner,
-  where the baseband clock spine ends. Its insertion delay inside the block
-  is at most 350 ps from the pin, for balancing with the neighbours.
+  where the baseband clock spine ends. The specification allows at most
+  350 ps of insertion delay inside the block, from the pin, for balancing
+  with the neighbours; the routed layout of run layout-1 has 392.4 ps at SS
+  with extracted parasitics, so the block misses that budget for now.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
   reset at the third edge after it rises. The channel predictor's
@@ -75,7 +77,8 @@ Views
    * - File
      - Contents
    * - ``brehat_cfu.gds``
-     - layout, with the macros' abstracts as the platform ships them
+     - layout; the platform ships no layout for the two macros, so the
+       stream holds them as empty cells
    * - ``brehat_cfu.lef``
      - abstract, signal pins on M4 to M6, supply pins on M9
    * - ``brehat_cfu_ss.lib``, ``brehat_cfu_ff.lib``
