@@ -97,13 +97,17 @@ clean:
 		build/stamps build/signoff build/signoff-scripts
 
 # Layout after placement
-# The tree, routing and final stages run in a folder of their own with
-# flow/route.mk, which adds the SLVT clock cells to the placement settings.
-# Each stage runs again only when the content of its inputs has changed.
+# The tree, routing and final stages run in a folder of their own. The tree
+# stage reads flow/cts.mk, which adds the SLVT clock cells to the placement
+# settings; the later stages read flow/route.mk, which adds the routing and
+# final-report settings to those. Each stage runs again only when the content
+# of its inputs has changed, so an edit for routing leaves the tree standing.
 CTS_BUILD    := build/layout
 CTS_RESULTS  := $(CTS_BUILD)/results/asap7/brehat_cfu/base
 CTS_REPORTS  := $(CTS_BUILD)/reports
 LAYOUT_ORFS   = $(FLOW) DESIGN_CONFIG=$(ROOT)/flow/route.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
+	BREHAT_REPORTS=$(ROOT)/$(CTS_REPORTS) NUM_CORES=$(LAYOUT_CORES)
+CTS_ORFS      = $(FLOW) DESIGN_CONFIG=$(ROOT)/flow/cts.mk WORK_HOME=$(ROOT)/$(CTS_BUILD) \
 	BREHAT_REPORTS=$(ROOT)/$(CTS_REPORTS) NUM_CORES=$(LAYOUT_CORES)
 
 # Thread counts are pinned for each stage, so that a stage repeats exactly
@@ -115,7 +119,8 @@ SDC          := flow/constraints/brehat_cfu.sdc
 PLACE_INPUTS := $(RTL_FILES) flow/config.mk $(SDC) scripts/unit_area.py \
 	$(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl macro_place.tcl macro_check.tcl \
 	pdn.tcl scan_stitch.tcl pins.tcl place_repair.tcl synth_keep.tcl report_place.tcl vt_shares.tcl)
-LAYOUT_MK    := flow/config.mk flow/cts.mk flow/route.mk
+CTS_MK       := flow/config.mk flow/cts.mk
+LAYOUT_MK    := $(CTS_MK) flow/route.mk
 
 .PHONY: placed cts grt route eco final layout views
 
@@ -125,10 +130,10 @@ placed: flow-home
 
 cts: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-cts $(CTS_RESULTS)/4_cts.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-		$(LAYOUT_MK) $(SDC) flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
+		$(CTS_MK) $(SDC) flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
 		$(wildcard flow/scripts/clock_*.tcl) -- \
 		bash -c 'mkdir -p $(CTS_RESULTS) && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/ && \
-		$(LAYOUT_ORFS) do-cts'
+		$(CTS_ORFS) do-cts'
 	-CLOCK_DB=$(CTS_RESULTS)/4_cts.odb CLOCK_REPORT=$(CTS_REPORTS)/clock.txt \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
 
