@@ -11,8 +11,8 @@ Clock and reset
 * ``clk`` is the core clock, 941 ps, and enters at the southwest corner,
   where the baseband clock spine ends. The specification allows at most
   350 ps of insertion delay inside the block, from the pin, for balancing
-  with the neighbours; the routed layout of runs layout-1 and layout-2 (the
-  same clock wires) has 392.4 ps at SS with extracted parasitics, so the
+  with the neighbours; the routed layout of runs layout-1, layout-2 and
+  layout-3 (the same clock wires) has 392.4 ps at SS with extracted parasitics, so the
   block misses that budget for now.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves

@@ -155,7 +155,49 @@ the sign-off run's KLayout deck.
      - 22,901.9
      - ``layout-2.rst``
 
-``signoff.csv`` holds the figures of the latest full sign-off run (layout-2),
+   * - place-5 (trial)
+     - ea792a5, unit list on the command line
+     - detailed placement, the sequencer synthesized inside the core
+     - +0.8 / 0.0
+     - -4.9
+     - not routed
+     - not routed
+     - 161,328
+     - 21,543.2
+     - ``grt-3.rst``
+   * - cts-5 (trial)
+     - ea792a5
+     - clock tree and repair, three threads
+     - -0.9 / -2.5
+     - +9.5
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``grt-3.rst``
+   * - grt-3 (trial)
+     - ea792a5
+     - global route and repair, three threads
+     - +0.242 / 0.0
+     - repaired with 10 ps margin
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - ``grt-3.rst``
+   * - layout-3
+     - ea792a5
+     - ``make signoff`` from an empty build folder: synthesis to GDS, views,
+       sign-off; every database equal to layout-2's
+     - +15.3 / 0.0 (sign-off)
+     - -4.3 (sign-off)
+     - 0
+     - 0 judged; the same 90,588 stock-rule markers
+     - 171,087
+     - 22,901.9
+     - ``layout-3.rst``
+
+``signoff.csv`` holds the figures of the latest full sign-off run (layout-3),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 place-1 was made with an earlier state of the flow's synthesis settings,

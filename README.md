@@ -15,51 +15,66 @@ frozen RTL of 3301af2), signal wires without the supply grid: the five
 factor banks along the north edge, the two register files on the west
 edge, egress pins on the north edge, ingress pins on the west edge, scan
 pins on the south edge and the clock at the southwest corner. Run
-layout-2 has the same wires: its ECO swapped Vt only.*
+layout-2 has the same wires: its ECO swapped Vt only; run layout-3, the
+rebuild from an empty build folder, gave the same databases bit for bit.*
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 3301af2 with
-`LANES` = 3 (see `doc/plan.rst`). Run layout-1 routed it without a
-violation; run layout-2 added the ECO stage (Vt swaps timed with the
-parasitics that `signoff` extracts) and ran `make signoff` to its end on
-that layout. The `signoff` run ended `SIGNOFF OPEN`: 25 checks pass, and
-size, slack (hold at FF, -4.3 ps on three scan inputs) and electrical (76
-pins over the slew limit) are open and listed in `signoff/pending`, with
-the project's clock insertion and bank 2 offset misses. `SIGNOFF OPEN` is
-not a sign-off. Figures marked layout-2 come from that run's database
-(the ECO script and Makefile of commit 8b490c6, on the layout-1 stages of
-commit 40ca3bf; record in `runs/layout-2.rst`);
-sign-off figures are from `signoff run` on it, the others from the
-project's own scripts.
+`LANES` = 3 (see `doc/plan.rst`). Run layout-3 rebuilt the block from a
+clean checkout of commit ea792a5 and an empty build folder with one
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`: synthesis to GDS, the
+views, `signoff run` in both modes and the project's scripts, in 3 h 32 min
+and 48.9 GB at most. Every database equals that of layouts 1 and 2 bit for
+bit (layout-1 routed the block; layout-2 added the ECO stage, Vt swaps timed
+with the parasitics that `signoff` extracts). The `signoff` run ended
+`SIGNOFF OPEN`: size, slack (hold at FF, -4.3 ps on three scan inputs) and
+electrical (76 pins over the slew limit) are open and listed in
+`signoff/pending`, with the project's clock insertion and bank 2 offset
+misses. `SIGNOFF OPEN` is not a sign-off. Figures marked layout-3 come from
+that run (record in `runs/layout-3.rst`); sign-off figures are from
+`signoff run` on it, the others from the project's own scripts.
+
+The causes of the open items were traced on that database. The slew pins
+are on inverters of constants: unused feedback-tap bits of the sequencer,
+which the synthesis hierarchy keeps from reaching the core's logic; a trial
+with the sequencer synthesized inside the core removes them and counts
+155,852 cells against the bar of 156,000 (`runs/grt-3.rst`, not adopted:
+it changes the synthesized netlist and the outline). The hold misses and
+the insertion delay share a cause: the tree builder balanced the register
+tree against the gated trees with seven delay buffers by an estimate that
+reads the gated trees' long wires slow, so that once routed the lanes'
+registers are clocked earlier than the egress registers by more than the
+tree and the hold repair allowed for (`runs/layout-3.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained rate | at most 42 cycles a modification | 42.0 | bench workload, 3301af2 | met, no margin |
 | Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
-| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +15.3 ps after the Vt ECO (layout-1: -16.9 ps, 12 endpoints into bank 4's write data) | layout-2, sign-off | met |
-| Hold at FF, extracted | no violation | -4.3 ps, 3 endpoints on scan inputs, in func and shift | layout-2, sign-off | missed |
-| Insertion delay | at most 350 ps | 392.4 ps (extracted); 431.1 ps at the tree with placement parasitics | layout-2 (`scripts/clock_report.tcl`; the clock wires of layout-1), cts-4 | missed |
-| Skew | at most 80 ps | 69.4 ps (extracted) | layout-2 | met |
-| Macro clock pins | within 40 ps of their read registers | bank 2 at -44.2 ps, the other eight within 29 ps | layout-2 | missed |
-| SLVT share | at most 35% | 1.4% | layout-2 (`scripts/vt_leakage.tcl`) | met |
-| RVT share | at least 30% | 85.9% | layout-2 | met |
-| Typical-corner leakage | recorded | 1.043 mW: cells 0.141 mW, macros 0.902 mW (typical-only views, an estimate) | layout-2; placed 0.032 mW (place-3) | recorded at hand-off |
-| Utilization | 54% at the floorplan | 53.70% at the floorplan, 55.79% routed with taps, tree and repair | place-4, layout-2 | met |
-| Outline | height 1.2 x width | core 214.218 x 257.040 um (aspect 1.1999), die 218.538 x 261.360 um | layout-2 | met |
-| Pin sides | clock and reset southwest, ingress west, egress north, scan south | as specified | layout-2 (`scripts/check_floorplan.tcl`) | met |
-| Signal layers | M2 to M7, M8 and M9 power | detailed route on M2 to M7 without a violation, grid to M9 | layout-1 (wires kept in layout-2) | met |
-| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.33%, fed over the M9 pins, macros at 4 and 2 mW, 154.8 mW in all on the workload | layout-2, sign-off | met |
-| Slew | Liberty and SDC limits | 76 pins over at SS, 31 at TT and FF, worst 0.600 ns against 0.32 ns (layout-1: 203 pins, 0.685 ns) | layout-2, sign-off | missed |
-| Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist | layout-2 (`scripts/scan_shift.sh`) | met |
-| Cell count | about 52,000 | 163,671 placed logic cells; sign-off counts 158,151 in the synthesized netlist against its bar of 156,000 | place-4, layout-2 | missed |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass; size, slack (hold) and electrical (slew) open; DRC only in the 16 rules that stock blocks break too (119 of 594 windows); LVS, routing, equivalence, crossings and IR pass | layout-2 (`make signoff`) | open |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +15.3 ps after the Vt ECO (layout-1: -16.9 ps, 12 endpoints into bank 4's write data) | layout-3, sign-off | met |
+| Hold at FF, extracted | no violation | -4.3 ps, 3 endpoints on scan inputs, in func and shift; cause in `runs/layout-3.rst` | layout-3, sign-off | missed |
+| Insertion delay | at most 350 ps | 392.4 ps (extracted); 431.1 ps at the tree with placement parasitics | layout-3 (`scripts/clock_report.tcl`; the clock wires of layout-1), cts-4 | missed |
+| Skew | at most 80 ps | 69.4 ps (extracted) | layout-3 | met |
+| Macro clock pins | within 40 ps of their read registers | bank 2 at -44.2 ps, the other eight within 29 ps | layout-3 | missed |
+| SLVT share | at most 35% | 1.4% | layout-3 (`scripts/vt_leakage.tcl`) | met |
+| RVT share | at least 30% | 85.9% | layout-3 | met |
+| Typical-corner leakage | recorded | 1.043 mW: cells 0.141 mW, macros 0.902 mW (typical-only views, an estimate) | layout-3; placed 0.032 mW (place-3) | recorded at hand-off |
+| Utilization | 54% at the floorplan | 53.70% at the floorplan, 55.79% routed with taps, tree and repair | place-4, layout-3 | met |
+| Outline | height 1.2 x width | core 214.218 x 257.040 um (aspect 1.1999), die 218.538 x 261.360 um | layout-3 | met |
+| Pin sides | clock and reset southwest, ingress west, egress north, scan south | as specified | layout-3 (`scripts/check_floorplan.tcl`) | met |
+| Signal layers | M2 to M7, M8 and M9 power | detailed route on M2 to M7 without a violation, grid to M9 | layout-1 (the same wires in layouts 2 and 3) | met |
+| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.33%, fed over the M9 pins, macros at 4 and 2 mW, 154.8 mW in all on the workload | layout-3, sign-off | met |
+| Slew | Liberty and SDC limits | 76 pins over at SS, 31 at TT and FF, worst 0.600 ns against 0.32 ns, all on three inverters of constants (`runs/grt-3.rst`); layout-1: 203 pins, 0.685 ns | layout-3, sign-off | missed |
+| Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist | layout-3 (`scripts/scan_shift.sh`) | met |
+| Cell count | about 52,000 | 163,671 placed logic cells; sign-off counts 158,151 in the synthesized netlist against its bar of 156,000; 155,852 in a trial with the sequencer synthesized inside the core (grt-3) | place-4, layout-3 | missed |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 24 checks pass, and the lock check, not applicable in the clone where the run was made, passes in the working tree; size, slack (hold) and electrical (slew) open; DRC only in the 16 rules that stock blocks break too (119 of 594 windows); LVS, routing, equivalence, crossings and IR pass | layout-3 (`make signoff`) | open |
 
 The cell count is three times the estimate. The 20,869 pipeline flops and
 the twenty-bit adders of the head and three lanes take most of it; three
 lanes is the smallest count that gives 42 cycles a modification. Detailed
-routing of the full block takes about 49 GB of memory and 90 minutes at 12
-threads. See `doc/plan.rst` and `runs/`.
+routing of the full block takes about 49 GB of memory and 97 minutes at 12
+threads; `make signoff` from an empty build folder took 3 h 32 min
+(layout-3). See `doc/plan.rst` and `runs/`.
 
 ## Layout of the repository
 
