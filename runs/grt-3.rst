@@ -1,5 +1,5 @@
 Runs place-5, cts-5 and grt-3: the sequencer synthesized inside the core
-======================================================================
+========================================================================
 
 A trial of one synthesis setting, made to find out whether it removes the
 slew misses of layout-2 and the cell-count miss. It is not the committed

@@ -160,3 +160,65 @@ estimate said, so the delay chain sets the insertion delay and the scan
 hops from lane registers into egress registers miss hold. The two misses
 thus share a cause; this was read from the paths above, the tree stage's
 log and the clock report, and not tried.
+
+Hold trial on this database
+---------------------------
+
+After the run, ``flow/scripts/eco_hold_trial.tcl`` (not a stage of the
+Makefile) tried the other way for hold on a copy of this run's
+``5_2_route.odb``, with the SPEF that its ECO stage had extracted:
+
+.. code-block:: text
+
+   # TRIAL/results/asap7/brehat_cfu/base holds copies of 5_2_route.odb and 5_1_grt.sdc
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/route.mk WORK_HOME=$TRIAL BREHAT_ROOT=$PWD \
+     BREHAT_REPORTS=$TRIAL/reports BREHAT_UNITS=x VERILOG_FILES=x \
+     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=12 \
+     run RUN_SCRIPT=$PWD/flow/scripts/eco_hold_trial.tcl RUN_LOG_NAME_STEM=5_eco_hold_trial \
+     BREHAT_ECO_SPEF=$PWD/build/layout/eco-parasitics/parasitics BREHAT_TRIAL_HOLD_MARGIN=3
+
+(``BREHAT_UNITS`` and ``VERILOG_FILES`` are placeholders there: the script
+reads a database and synthesizes nothing.)
+
+With a 3 ps margin the hold repair found 19 endpoints and inserted 15 RVT
+buffers (17 cells added in all, none moved); before routing, its timer read
+hold +3.21 ps at FF with the new nets unrouted, setup unchanged at +15.30 ps.
+
+.. code-block:: text
+
+   routed: hold WNS -4.34 ps, TNS -6.04 ps (fast)
+   hold margin 3 ps: cells added 17, moved or resized 0
+   repaired, new nets unrouted: hold WNS 3.21 ps, TNS 0.00 ps (fast)
+   detailed route attempt 1: DRT-1231 on u_core/u_sequencer/b_bank_index\[0\]\[22\]$_DFF_P_/SE, wires of its cell's nets taken off
+
+The detailed router stopped at about 80% of its first pass (1,474
+violations so far, about 30 minutes at 12 threads) with DRT-1231 on the
+same pin as the rerouting ECO of layout-2, which had added 331 cells: the
+lost access does not follow the number of new cells, and the pin's cell
+did not move. The script took the wires off that cell's nets and started the
+router again, from the wires it had left. That start's first pass ended
+with 3,188 violations (25 minutes), its second with 3,137 (24 minutes),
+nearly all spacing on M1 and M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3
+   EOL                  0      0      1
+   Metal Spacing     1030   2076      8
+   Short                0      3     12
+   eolKeepOut           0      0      7
+
+and the third pass stopped at once with DRT-1231 on
+``u_core/u_factor_store/g_bank[0].read_word[122]$_DFF_P_/SI``, again a pin
+that the rerouting ECO of layout-2 had lost. The trial was stopped there by
+hand, after about 90 minutes in the router, as it was not converging; it left no
+database. The same pins, and the same mix of M1 and M2 spacing (1,034 and
+2,093 in layout-2's second start), come back whether 17 or 331 cells are
+added, which points at the router's second start on a routed database
+rather than at the new cells; a detailed route of the routed database with
+no change at all would tell, and was not run.
+
+An earlier start of this trial, beside layout-3's sign-off run, was killed
+by the kernel's out-of-memory handler in the router's first pass (the two
+together needed more than the 47 GB and the swap file); layout-3's run went
+on, and its verdict and figures equal layout-2's.

@@ -10,6 +10,8 @@
 # Should the router stop on a pin without an access point (DRT-1231), the
 # wires of every net on that pin's cell are taken off too and it runs again,
 # at most twice more. Writes 5_2_route_hold.odb and eco_hold_trial.txt.
+# On layout-3 (15 buffers, 3 ps margin) the router did not converge and the
+# trial was stopped by hand: see runs/layout-3.rst.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc

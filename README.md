@@ -45,7 +45,11 @@ the insertion delay share a cause: the tree builder balanced the register
 tree against the gated trees with seven delay buffers by an estimate that
 reads the gated trees' long wires slow, so that once routed the lanes'
 registers are clocked earlier than the egress registers by more than the
-tree and the hold repair allowed for (`runs/layout-3.rst`).
+tree and the hold repair allowed for (`runs/layout-3.rst`). A trial of 15
+hold buffers on the routed database (`flow/scripts/eco_hold_trial.tcl`, not
+a stage of the Makefile) did not converge in the detailed router: two of
+the pins that lost their access points and the same M1 and M2 spacing came
+back as with the 331 cells of layout-2's rerouting ECO.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
