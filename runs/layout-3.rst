@@ -41,7 +41,8 @@ resident memory 48.9 GB (the detailed router; the machine has 47 GB and a
 Every stage repeated layout-2 exactly. The databases are bit for bit equal
 (SHA-1) to those that layouts 1 and 2 left: ``3_place.odb``, ``4_cts.odb``,
 ``5_1_grt.odb``, ``5_2_route_drt.odb``, ``5_2_route.odb`` and
-``6_final.odb``, and so is the final netlist; the SPEF differs only in its
+``6_final.odb``, and so are the final netlist and the views (abstract LEF,
+SS and FF Liberty, netlist, the SDC of each mode); the SPEF differs only in its
 ``*DATE`` line and the GDS only in the dates of its library and structure
 records (the records compared one by one with those dates left out). The
 ECO report is the same text, and ``signoff run --record`` wrote the same
