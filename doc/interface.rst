@@ -222,11 +222,13 @@ factor is sent only after its pair's status is known.
 Subbands and pairs
 ------------------
 
-After reset every subband is invalid. A factor load makes its subband valid
-unless it is refused. A pair that fails (codes 3 and 4) makes its subband
-invalid, and later pairs on it are dropped with code 5 until the next
-accepted factor load. Note that the imaginary part of every diagonal entry
-of a sent factor is zero.
+After reset every subband is invalid. An accepted factor load makes its
+subband valid, and a refused or malformed one makes it invalid. A pair that
+fails (codes 3 and 4) makes its subband invalid, and later pairs on it are
+dropped with code 5 until the next accepted factor load. Note that the
+imaginary part of every diagonal entry of a FACTOR packet is zero. A
+READBACK packet returns the banks as they are, and a refused or malformed
+load may already have written words there.
 
 Ordering
 --------
@@ -239,18 +241,24 @@ The ingress takes packets in order. Where requests meet, the outcome is:
    * - Case
      - Outcome
    * - two pairs on one subband
-     - the second starts only after the first's response has been sent, and
-       sees the first's factor; its response follows the first's
+     - the second starts only after egress has read the first's factor out
+       of the banks, and sees that factor. If the first fails, the second is
+       dropped with code 5. Its response follows the first's.
    * - pairs on different subbands
      - responses come in the order the pairs started, which is their
        ingress order
-   * - a factor load or factor read behind pairs on its subband
-     - it waits at the ingress until every earlier pair on the subband has
-       sent its response, and holds every packet behind it; a read returns
-       the factor after those pairs, and a load replaces it
+   * - a factor load or factor read behind pairs or a factor read on its
+       subband
+     - it waits at the ingress, and holds every packet behind it, until
+       every earlier pair on the subband has been started or dropped, every
+       started pair has failed or had its factor read out by egress, and
+       every earlier factor read has had its readout. A read returns the
+       factor after those pairs, and a load replaces it.
+   * - a pair behind a factor read on its subband
+     - the pair starts only after the readout, so the read does not see it
    * - a pair behind a factor load on its subband
      - the pair sees the loaded factor, or is dropped if the load was
-       refused
+       refused or malformed
    * - a register access
      - takes effect when the ingress takes it; its response may come before
        the responses of earlier pairs (the order is free)
@@ -265,8 +273,14 @@ modification every 42 cycles, a pair every 84, as long as the egress is not
 stalled. A pair completes within 900 cycles of its last ingress beat when
 nothing else is in flight and ``m_axis_tready`` stays high. Back-to-back
 pairs on one subband run one pair per pair latency. While egress is stalled,
-factors of completed pairs wait in the banks; a pair whose subband still
-waits for egress then stops the ingress.
+the factors of completed pairs wait in the banks. The egress queues the
+results of up to 32 pairs, and a pair starts only while that queue has room
+for it beside the pairs in flight. A pair that cannot start holds the pairs
+behind it. The ingress keeps taking pairs until 16 of them hold vector store
+slots (a pair holds its slots from its header until its downdate has read
+them or it is dropped), and then stops at the next pair header.
+Configuration responses have a queue of four, and any other packet that
+needs a response waits at the ingress while that queue is full.
 
 A factor load writes its 40 bank words through the same bank port that the
 egress reads factors from, in the bank cycles that the column table leaves
@@ -304,17 +318,17 @@ Registers
    * - 2
      - PAIRS
      - RO
-     - pairs sent with code FACTOR, wrapping at 2^32
+     - pair responses with code FACTOR, wrapping at 2^32
    * - 3
      - ERRORS
      - RO
-     - responses sent with codes 3 to 7, wrapping at 2^32
+     - responses with codes 3 to 7, wrapping at 2^32
    * - 4
      - STICKY
      - RW1C
-     - bit 0 an OVERFLOW response was sent, bit 1 an INDEFINITE response,
-       bit 2 a MALFORMED response; writing 1 clears a bit, and a bit set and
-       cleared in the same cycle stays set
+     - bit 0 for an OVERFLOW response, bit 1 for INDEFINITE, bit 2 for
+       MALFORMED. Writing 1 clears a bit, and a bit set and cleared in the
+       same cycle stays set.
    * - 5
      - SCRATCH
      - RW
@@ -332,18 +346,18 @@ Reset
 synchronized reset asserts at the third rising edge of ``clk``, counted from
 the first edge that sees ``rst_n`` low, and is released at the third edge
 counted from the first that sees it high. A pulse that one edge sees is
-enough. From the
-edge at which it asserts, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and they stay low to the end of the first cycle after it is released, so no
-beat is taken or offered while the logic behind a port is in reset.
-``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and ``s_axis_tready``
-are never unknown once the reset has acted. A packet cut by reset is lost on both
-sides, and so are the pairs in flight and their responses. After reset all
-subbands are invalid, the counters, sticky bits and SCRATCH are zero, and
-the factor banks and vector store keep undefined contents. The predictor and
-the weight engine must reset their stream interfaces with the same reset, as
-ARESETn does for AXI4-Stream, because a factor cut in mid-packet has no
-``tlast``.
+enough. From the edge at which it asserts, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and they stay low to the end of the first cycle
+after it is released, so no beat is taken or offered while the logic behind
+a port is in reset. ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+and ``s_axis_tready`` are never unknown once the reset has acted. A packet
+cut by reset is lost on both sides, and so are the pairs in flight and their
+responses. After reset all subbands are invalid, the counters, sticky bits
+and SCRATCH are zero, and the factor banks and vector store keep undefined
+contents. The predictor and the weight engine must reset their stream
+interfaces with the same reset, as ARESETn does for AXI4-Stream, because a
+factor cut in mid-packet has no ``tlast``.
 
 ``scan_en`` must be low in functional mode. ``scan_in`` and ``scan_out`` are
-used only in scan shift.
+used only in scan shift. The chains are stitched after placement, so in the
+RTL ``scan_out`` is tied low and ``scan_in`` is unused.
