@@ -1,5 +1,5 @@
-# Clock insertion delay and skew at SS, on a database with a built tree
-# CLOCK_DB=FILE.odb [CLOCK_SPEF=FILE.spef] [CLOCK_INSERTION_PS=350] [CLOCK_SKEW_PS=80]
+# Clock insertion delay and skew, on a database with a built tree
+# CLOCK_DB=FILE.odb [CLOCK_SPEF=FILE.spef] [CLOCK_CORNER=SS|FF] [CLOCK_INSERTION_PS=350] [CLOCK_SKEW_PS=80]
 # [CLOCK_MACRO_OFFSET_PS=40] [CLOCK_REPORT=FILE] openroad -exit -no_init scripts/clock_report.tcl
 
 proc fail {message} {
@@ -21,6 +21,7 @@ set skew_limit [setting CLOCK_SKEW_PS 80.0]
 set offset_limit [setting CLOCK_MACRO_OFFSET_PS 40.0]
 set report_file [setting CLOCK_REPORT ""]
 set spef [setting CLOCK_SPEF ""]
+set library_corner [string toupper [setting CLOCK_CORNER SS]]
 foreach limit [list $insertion_limit $skew_limit $offset_limit] {
   if {![string is double -strict $limit] || $limit < 0} {
     fail "limit '$limit' is not a number of ps"
@@ -36,7 +37,7 @@ if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set"
 }
 
-source $root/scripts/slow_libraries.tcl
+source $root/scripts/corner_libraries.tcl
 
 read_db $database
 set ::clock_tree_built 1
@@ -45,7 +46,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 # Extracted ones when a SPEF is given, else the placement estimate with the
-# clock wires as M5. Only the slow corner is loaded, so the SPEF goes to it.
+# clock wires as M5. Only one corner is loaded, so the SPEF goes to it.
 if {$spef ne ""} {
   if {[catch {read_spef $spef} message]} {
     fail "read_spef $spef: $message"
@@ -158,7 +159,8 @@ foreach name $unclocked {
 # Report
 set sorted [lsort -real -stride 2 -index 1 [dict get $arrivals]]
 set lines {}
-lappend lines "Clock clk at SS (0.63 V, 100 C), late arrivals with OCV, $parasitics"
+set conditions [dict get {SS "0.63 V, 100 C" FF "0.77 V, 0 C"} $library_corner]
+lappend lines "Clock clk at $library_corner ($conditions), late arrivals with OCV, $parasitics"
 lappend lines "Database $database"
 if {$spef ne ""} {
   lappend lines "SPEF $spef"

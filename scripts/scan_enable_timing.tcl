@@ -32,7 +32,8 @@ if {[info exists ::env(SCAN_ENABLE_SLACK_PS)]} {
   }
 }
 
-source $root/scripts/slow_libraries.tcl
+set library_corner SS
+source $root/scripts/corner_libraries.tcl
 
 read_db $::env(TIMING_DB)
 set ::SIGNOFF_MODE shift

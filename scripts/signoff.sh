@@ -65,6 +65,10 @@ step vt-leakage env VT_DB="$layout/6_final.odb" VT_REPORT="$out/vt_leakage.txt" 
 step clock env CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" CLOCK_REPORT="$out/clock.txt" \
   openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
 
+# The same at FF, for the chip's clock balancing at the fast corner
+step clock-ff env CLOCK_CORNER=FF CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" \
+  CLOCK_REPORT="$out/clock_ff.txt" openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
+
 # Paths from scan_en at the shift period, which neither sign-off mode times
 step scan-enable env TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
   TIMING_REPORT="$out/scan_enable.txt" openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_timing.tcl
