@@ -260,6 +260,17 @@ the sign-off run's KLayout deck.
      - not counted
      - not counted
      - ``layout-7.rst``
+   * - layout-8
+     - e2204b9
+     - ``make signoff`` from a fresh checkout and an empty build folder:
+       synthesis to GDS, views, sign-off (``SIGNOFF FAIL``: clocks)
+     - +8.3 after the Vt ECO (routed, ECO stage)
+     - +9.3 at FF (ECO stage)
+     - 0
+     - 0 judged; 91,584 stock-rule markers
+     - 168,152
+     - not recorded
+     - ``layout-8.rst``
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-6),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).

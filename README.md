@@ -68,7 +68,7 @@ swap where memory and swap fall short).
 | Slew | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst 0.3145 ns against 0.32 ns; layout-4: 1 pin over | layout-6, sign-off | met |
 | Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist; paths from `scan_en` +16.6 ps at the 10 ns shift period | layout-6 (`scripts/scan_shift.sh`, `scripts/scan_enable_timing.tcl`) | met |
 | Cell count | about 52,000 | 155,852 by sign-off's count (buffers and ties aside), 162,142 synthesized, 173,272 logic cells routed; sign-off's size check passes against the locked planned size of 320,000, which is not the specification's figure | layout-6 | missed against the specification |
-| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (28 checks); the clock script fails | layout-6 (`make signoff` from a fresh checkout) | open |
+| Sign-off | `SIGNOFF PASS` and every project script | layout-6: `SIGNOFF PASS` (28 checks), the clock script fails; layout-8 (scripted tree, commit e2204b9): every project script passes, `SIGNOFF FAIL` on `clocks`, most likely clock-pin slew at TT over 60 ps (232 pins at the tree in layout-9, `runs/layout-8.rst`) | layout-6, layout-8 (`make signoff` from a fresh checkout) | open |
 
 The specification gives about 52,000 cells; the first synthesis at
 `LANES` = 3 gave about 160,000, and the locked sign-off limits carry a
