@@ -2,17 +2,13 @@
 # uses placement parasitics). Figures for the tree script, not a sign-off check.
 # DIAG_DB=FILE.odb DIAG_CORNER=TT|SS|FF DIAG_MODE=func|shift DIAG_ROOT=REPO [DIAG_SPEF=FILE]
 #   openroad -exit -no_init scripts/clock_pin_slew.tcl
-set root $::env(DIAG_ROOT)
-set corner $::env(DIAG_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-  foreach vt {RVT LVT SLVT} {
-    set l $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-    if {[file readable $l]} { read_liberty $l } else { puts "clock_pin_slew.tcl: missing $l"; exit 1 }
-  }
+proc fail {message} {
+  puts "clock_pin_slew.tcl: $message"
+  exit 1
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+set root $::env(DIAG_ROOT)
+set library_corner $::env(DIAG_CORNER)
+source $root/scripts/corner_libraries.tcl
 read_db $::env(DIAG_DB)
 set ::SIGNOFF_MODE $::env(DIAG_MODE)
 set ::clock_tree_built 1
@@ -43,6 +39,5 @@ set worst [lsort -real -decreasing -index 0 $worst]
 puts "clock pins $n, slew over 60 ps: $over"
 foreach w [lrange $worst 0 9] { puts [format "  slew %.1f %s" {*}$w] }
 if {$n == 0} {
-  puts "clock_pin_slew.tcl: no register clock pin has a slew"
-  exit 1
+  fail "no register clock pin has a slew"
 }

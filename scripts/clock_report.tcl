@@ -37,6 +37,10 @@ if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set"
 }
 
+# The clock targets are set at SS and FF only
+if {$library_corner ni {SS FF}} {
+  fail "corner '$library_corner' is neither SS nor FF"
+}
 source $root/scripts/corner_libraries.tcl
 
 read_db $database

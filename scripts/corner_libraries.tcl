@@ -1,8 +1,8 @@
 # Corner views, every Vt and the macros
 # Sourced by the project's timing scripts, each of which defines fail and
-# sets library_corner to SS or FF.
-if {$library_corner ni {SS FF}} {
-  fail "corner '$library_corner' is neither SS nor FF"
+# sets library_corner to SS, TT or FF.
+if {$library_corner ni {SS TT FF}} {
+  fail "corner '$library_corner' is neither SS, TT nor FF"
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
