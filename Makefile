@@ -139,6 +139,9 @@ cts: flow-home
 		$(CTS_ORFS) do-cts'
 	-CLOCK_DB=$(CTS_RESULTS)/4_cts.odb CLOCK_REPORT=$(CTS_REPORTS)/clock.txt \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
+	-DIAG_DB=$(CTS_RESULTS)/4_cts.odb DIAG_CORNER=TT DIAG_MODE=func DIAG_ROOT=$(ROOT) \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_pin_slew.tcl \
+		| tee $(CTS_REPORTS)/clock_pin_slew_tt.txt
 
 grt: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-grt $(CTS_RESULTS)/5_1_grt.odb $(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(LAYOUT_MK) \

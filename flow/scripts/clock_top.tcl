@@ -151,7 +151,33 @@ namespace eval clock_top {
   # each swap moves its neighbours' loads. No cell is added. Balancing the
   # taps first made them slow where one root under them was fast, and left
   # their slow roots late (trial cts-7g).
+  #
+  # Only masters that keep the slew at every pin of the branch within
+  # slew_limit qualify; where none does, the one of least slew is taken.
+  # Chosen by arrival alone, weak drives slowed the early branches and left
+  # 232 register and macro clock pins over sign-off's 60 ps at the typical
+  # corner (worst 70.8 ps, at a bank; run layout-9's tree). The session
+  # times the slow and fast corners, and the slow corner's slew read 1.26
+  # (a strong gate over a long net, trial layout-10a) to 1.47 (weak drives,
+  # layout-9) times the typical one's, so the limit at the slow corner is
+  # set for at most about 52 ps at the typical one. With a limit of 72 ps,
+  # trial layout-10a left 12 pins over 60 ps at the typical corner (worst
+  # 63.0 ps), all under one gate that no master brought within it.
+  variable slew_limit 66.0
+
+  proc branch_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+      set slew [get_property $pin slew_max_rise]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    return $worst
+  }
+
   proc balance {} {
+    variable slew_limit
     variable block
     set groups [dict create]
     foreach pin [sta::all_registers -clock_pins] {
@@ -186,31 +212,56 @@ namespace eval clock_top {
       set target [lindex $sorted [expr {[llength $sorted] / 2}]]
       set slowed 0
       set sped 0
+      set over 0
+      set worst_slew 0.0
       dict for {inst mean} $means {
-        if {abs($mean - $target) < 2.0} continue
+        set pins [dict get $groups $inst]
+        set slew [branch_slew $pins]
+        if {abs($mean - $target) < 2.0 && $slew <= $slew_limit} continue
         set original [$inst getMaster]
         set output [sta::find_pin [$inst getName]/[expr {[string match ICG* [$original getName]] ? "GCLK" : "Y"}]]
         set base [get_property $output arrival_max_rise]
+        # Candidates in order: those within the slew limit by their miss of
+        # the target, then the rest by slew
         set best $original
-        set best_miss [expr {abs($mean - $target)}]
+        set best_key [list [expr {$slew > $slew_limit}] \
+          [expr {$slew > $slew_limit ? $slew : abs($mean - $target)}]]
         set best_shift 0.0
+        set best_slew $slew
         foreach candidate [alternatives [$original getName]] {
           $inst swapMaster $candidate
           set shift [expr {[get_property $output arrival_max_rise] - $base}]
-          set miss [expr {abs($mean + $shift - $target)}]
-          if {$miss < $best_miss} {
+          set candidate_slew [branch_slew $pins]
+          set over_limit [expr {$candidate_slew > $slew_limit}]
+          set key [list $over_limit \
+            [expr {$over_limit ? $candidate_slew : abs($mean + $shift - $target)}]]
+          if {[lindex $key 0] < [lindex $best_key 0] ||
+              ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
             set best $candidate
-            set best_miss $miss
+            set best_key $key
             set best_shift $shift
+            set best_slew $candidate_slew
           }
         }
         $inst swapMaster $best
         if {$best_shift > 0} { incr slowed }
         if {$best_shift < 0} { incr sped }
+        if {$best_slew > $slew_limit} { incr over }
+        set worst_slew [expr {max($worst_slew, $best_slew)}]
       }
-      puts [format "Clock balance, pass %d: of %d roots, %d slowed and %d sped up toward %.1f ps (%.1f to %.1f before)" \
-        $pass [dict size $means] $slowed $sped $target [lindex $sorted 0] [lindex $sorted end]]
+      puts [format "Clock balance, pass %d: of %d roots, %d slowed and %d sped up toward %.1f ps (%.1f to %.1f before); %d changed roots over the slew limit of %.0f ps, worst %.1f ps" \
+        $pass [dict size $means] $slowed $sped $target [lindex $sorted 0] [lindex $sorted end] \
+        $over $slew_limit $worst_slew]
     }
+    set worst_slew 0.0
+    set over 0
+    dict for {inst pins} $groups {
+      set slew [branch_slew $pins]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew > $slew_limit} { incr over }
+    }
+    puts [format "Clock balance: worst clock-pin slew %.1f ps at the slow corner, %d branches over %.0f ps" \
+      $worst_slew $over $slew_limit]
   }
 }
 

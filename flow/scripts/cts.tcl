@@ -45,11 +45,14 @@ if {$macro_pins != 9} {
 
 # Gate clones
 # Synthesis gives one gate to each enable, and the registers of some gates
-# spread over the whole die. Each gate of more than 32 registers is split into
+# spread over the whole die. Each gate of more than 24 registers is split into
 # clones on the same CLK, ENA and SE nets, one for every group of about 24
 # nearby registers, and any group wider than 40 um (half perimeter) is
 # halved again, so that each clone sits among its registers and drives them
-# over a short net.
+# over a short net. A gate of 32 registers over 37.7 um, left whole when the
+# split began above 32, slewed its clock pins to 63 ps at the typical corner
+# in its strongest master, ICGx5 in SLVT (write buffer entries; trial
+# layout-10a's tree), against sign-off's 60 ps.
 proc split_sinks {sinks parts} {
   if {$parts == 1} {
     return [list $sinks]
@@ -84,7 +87,7 @@ proc split_wide {parts limit} {
 }
 
 set group_size 24
-set split_above 32
+set split_above 24
 set span_limit [expr {40 * [$block getDbUnitsPerMicron]}]
 set clones 0
 foreach gate $gates {
