@@ -11,12 +11,39 @@ Clock and reset
 * ``clk`` is the core clock, 941 ps, and enters at the southwest corner,
   where the baseband clock spine ends. The specification allows at most
   350 ps of insertion delay inside the block, from the pin, for balancing
-  with the neighbours; the routed layout of run layout-6 (as layout-4) has
-  register arrivals of 316.1 to 408.9 ps at SS with extracted parasitics
-  (mean 343.4 ps, skew 92.8 ps against the specification's 80 ps), so the
-  block misses both budgets for now. The nine macro clock pins sit within
-  18.1 ps of their read registers. The scripted tree that replaces the tree
-  builder has not been routed yet, and its latency will differ.
+  with the neighbours, and 80 ps of skew. The clock tree is built by
+  script (``flow/scripts/clock_top.tcl``). In the latest full run,
+  layout-8 (commit e2204b9, ``scripts/clock_report.tcl`` on the final
+  database with extracted parasitics), the register arrivals were:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - Earliest (ps)
+       - Mean (ps)
+       - Latest (ps)
+       - Skew (ps)
+       - Macro clock pins to their read registers
+     * - SS
+       - 275.8
+       - 307.6
+       - 344.3
+       - 68.5
+       - within 11.2 ps
+     * - FF
+       - 196.5
+       - 219.4
+       - 257.0
+       - 60.5
+       - within 15.0 ps
+
+  That run failed sign-off's ``clocks`` check, most likely on clock-pin
+  slew at the typical corner; the tree of commit 546d3d3 bounds that slew,
+  and its latency after routing is not yet measured. At the tree stage of
+  run layout-10 (placement parasitics, SS) its registers arrived at 281.6
+  to 327.0 ps, mean 312.4 ps. The chip balances against the mean of the
+  signed-off run, which these notes will give once it is made.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
   reset at the third edge after it rises. The channel predictor's

@@ -271,6 +271,30 @@ the sign-off run's KLayout deck.
      - 168,152
      - not recorded
      - ``layout-8.rst``
+   * - layout-10a
+     - before 546d3d3 (balance with a 72 ps slew limit, gates split above
+       32 registers), on layout-10's placement, working folder
+     - clock tree: 12 clock pins over 60 ps at TT (worst 63.0 ps), from 232
+       in layout-9
+     - +0.3 after the tree's repair
+     - +10.0 at FF after the tree's repair
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - ``layout-10.rst``
+   * - layout-10
+     - 546d3d3
+     - ``make signoff`` from a fresh checkout (placement made at 7eb3063,
+       same inputs): clock tree with no clock pin over 60 ps at TT (worst
+       50.0 ps), global route; stopped during detailed route
+     - +0.5 after the tree's repair
+     - repaired in full at global route (3,952 buffers)
+     - 0
+     - not reached
+     - not counted
+     - not counted
+     - ``layout-10.rst``
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-6),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).

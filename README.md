@@ -19,32 +19,40 @@ the clock at the southwest corner.*
 
 ## Status
 
-The design is not signed off: `signoff` passes, but the project's clock
-script does not. The RTL is frozen at commit 3301af2 with `LANES` = 3 (see
-`doc/plan.rst`). Run layout-6 (`runs/layout-6.rst`) was one
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of commit 833c9a1 from a
-fresh checkout with an empty build folder, on a 47 GB machine: it ended
-`SIGNOFF PASS` in both modes after 221 minutes, and every project script
-passed (scan shift, four-state reset simulation, Vt shares and leakage,
-outline and pins, views) except the clock report. What is open:
+The design is not signed off. The RTL is frozen at commit 3301af2 with
+`LANES` = 3 (see `doc/plan.rst`).
 
-* clock insertion 408.9 ps against 350 and skew 92.8 ps against 80
-  (`scripts/clock_report.tcl`, extracted) with the tree builder, after four
-  attempts with it (`runs/cts-6.rst`). Commit e3f8a2a replaces the builder
-  with a tree built by script (`flow/scripts/clock_top.tcl`,
-  `runs/cts-7.rst`). Run layout-7 routed it: extracted after the detailed
-  route, registers at 274.9 to 344.4 ps, skew 69.4 ps and the macro clock
-  pins within 8.9 ps, so the clock report passes (`runs/layout-7.rst`). That
-  run stopped at sign-off's extraction check, which found the tree's 409
-  nets without parasitics because each was named as its buffer; commit
-  f55dec8 names them apart, and the same database with those nets renamed
-  passed the check. The block has not yet been through `make signoff` with
-  the new tree, so setup, hold and the rest are unknown with it;
-* cell count: 155,852 against the specification's about 52,000 (sign-off's
-  size check passes against the locked, corrected planned size).
+* Run layout-6 (`runs/layout-6.rst`), one `make signoff NUM_CORES=12
+  SIGNOFF_ARGS=--record` of commit 833c9a1 from a fresh checkout with an
+  empty build folder, ended `SIGNOFF PASS` in both modes, and every
+  project script passed except the clock report: the tree builder's tree
+  had 408.9 ps of insertion and 92.8 ps of skew (`runs/cts-6.rst`).
+* Commit e3f8a2a replaced the builder with a tree built by script
+  (`flow/scripts/clock_top.tcl`, `runs/cts-7.rst`). Run layout-8
+  (`runs/layout-8.rst`), `make signoff` of commit e2204b9 from a fresh
+  checkout, passed every project script, the clock report among them
+  (344.3 ps insertion, 68.5 ps skew at SS, extracted), and ended
+  `SIGNOFF FAIL` on `clocks`, which holds clock-pin slew at the typical
+  corner to 60 ps on ASAP7. At the same tree, rebuilt in run layout-9, 232
+  clock pins were over it
+  (worst 70.8 ps): the tree script's branch balance gave early branches
+  weak drives. Which item of `clocks` failed was not read from that run.
+* Commit 546d3d3 bounds the slew in the balance and splits clock gates of
+  more than 24 registers. At the tree of run layout-10
+  (`runs/layout-10.rst`, placement parasitics) no clock pin is over 60 ps
+  at the typical corner (worst 50.0 ps), and the registers on port paths
+  sit within 4.5 ps of the mean arrival. That run reached global route
+  with no overflow and hold repaired in full, and was stopped during
+  detailed route; it is not yet through sign-off.
 
-Figures marked layout-6 come from that run; sign-off figures are from
-`signoff run` on it, the others from the project's own scripts. Detailed
+Still open: `SIGNOFF PASS` with every project script in one full run of
+the current tree (the clock targets stay on `signoff/pending` until
+then), and the cell count, 155,852 against the specification's about
+52,000 (sign-off's size check passes against the locked, corrected planned
+size).
+
+Each figure names the run that made it; sign-off figures are from
+`signoff run`, the others from the project's own scripts. Detailed
 routing needs about 49 GB (48.9 GB peak; `scripts/route_memory.sh` adds
 swap where memory and swap fall short).
 
@@ -54,8 +62,8 @@ swap where memory and swap fall short).
 | Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
 | Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.2 ps in func, after the Vt ECO (+3.6 ps before it) | layout-6, sign-off | met |
 | Hold at FF, extracted | no violation | +6.7 ps in func and shift | layout-6, sign-off | met |
-| Insertion delay | at most 350 ps | builder's tree 408.9 ps extracted (layout-6); scripted tree 344.4 ps extracted after detailed route, before ECO and sign-off (layout-7) | layout-6, layout-7 (`scripts/clock_report.tcl`) | missed in the last full run |
-| Skew | at most 80 ps | builder's tree 92.8 ps extracted (layout-6); scripted tree 69.4 ps extracted after detailed route (layout-7) | layout-6, layout-7 | missed in the last full run |
+| Insertion delay | at most 350 ps | scripted tree 344.3 ps at SS, extracted, in a full run (layout-8, sign-off failed on `clocks`); builder's tree 408.9 ps (layout-6) | layout-8 (`scripts/clock_report.tcl`) | met in layout-8, open until a run passes sign-off |
+| Skew | at most 80 ps | 68.5 ps at SS, extracted (layout-8); 45.4 ps at the tree of layout-10, placement parasitics; builder's tree 92.8 ps (layout-6) | layout-8, layout-10 | met in layout-8, open until a run passes sign-off |
 | Macro clock pins | within 40 ps of their read registers | all nine within 18.1 ps | layout-6 | met |
 | SLVT share | at most 35% | 1.4% (2,410 of 173,272 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-6 (`scripts/vt_leakage.tcl`) | met |
 | RVT share | at least 30% | 85.5% (148,158); LVT 13.1% (22,704); layout-4: 148,161 and 22,702 | layout-6 | met |
@@ -68,7 +76,7 @@ swap where memory and swap fall short).
 | Slew | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst 0.3145 ns against 0.32 ns; layout-4: 1 pin over | layout-6, sign-off | met |
 | Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist; paths from `scan_en` +16.6 ps at the 10 ns shift period | layout-6 (`scripts/scan_shift.sh`, `scripts/scan_enable_timing.tcl`) | met |
 | Cell count | about 52,000 | 155,852 by sign-off's count (buffers and ties aside), 162,142 synthesized, 173,272 logic cells routed; sign-off's size check passes against the locked planned size of 320,000, which is not the specification's figure | layout-6 | missed against the specification |
-| Sign-off | `SIGNOFF PASS` and every project script | layout-6: `SIGNOFF PASS` (28 checks), the clock script fails; layout-8 (scripted tree, commit e2204b9): every project script passes, `SIGNOFF FAIL` on `clocks`, most likely clock-pin slew at TT over 60 ps (232 pins at the tree in layout-9, `runs/layout-8.rst`) | layout-6, layout-8 (`make signoff` from a fresh checkout) | open |
+| Sign-off | `SIGNOFF PASS` and every project script | layout-6: `SIGNOFF PASS` (28 checks), the clock script fails; layout-8 (scripted tree, commit e2204b9): every project script passes, `SIGNOFF FAIL` on `clocks`, most likely clock-pin slew at TT over 60 ps (232 pins at the tree in layout-9); layout-10 (commit 546d3d3): 0 pins over 60 ps at the tree (worst 50.0 ps), not yet through sign-off | layout-6, layout-8 (`make signoff` from a fresh checkout), layout-10 at the tree | open |
 
 The specification gives about 52,000 cells; the first synthesis at
 `LANES` = 3 gave about 160,000, and the locked sign-off limits carry a
