@@ -277,12 +277,24 @@ port last (408.9 ps and 92.8 ps of skew in layout-6). The structure:
   tree carry a rule of double spacing.
 * Branch roots that drive their registers directly: the clock gates, split
   in the tree script into clones of about 24 registers each (every gate of
-  more than 32, and any group wider than 40 um), a BUFx12f for each group of
+  more than 24, and any group wider than 40 um), a BUFx12f for each group of
   about 24 ungated registers, and a BUFx4 for each macro's clock pins, since
   a macro can be written while the gate of its read registers is off.
 * A balance by the timer after the tree: each root takes the drive and Vt
   of its own function that brings the mean arrival of its registers nearest
-  the median of the roots, in two passes. No cell is added.
+  the median of the roots, in two passes, among the masters that keep every
+  clock pin of its branch within 66 ps at SS (about 52 ps at the typical
+  corner, where sign-off holds clock-pin slew to 60 ps). No cell is added.
+
+Chosen by arrival alone, the balance gave early branches weak drives, and
+232 clock pins slewed past 60 ps at the typical corner (worst 70.8 ps;
+``runs/layout-8.rst``, the likely cause of layout-8's failed ``clocks``
+check). With the bound, and gates split from 25 registers on (a gate of
+32 registers over 37.7 um slewed to 63 ps even as ICGx5 SLVT), the tree of
+layout-10 has none over 60 ps (worst 50.0 ps), with 45.4 ps of skew at SS
+at the tree against 50.7 ps before (``runs/layout-10.rst``). That is the
+reason for the RVT and LVT roots: a slower Vt delays an early branch
+without the slew of a weaker drive.
 
 At the tree on layout-6's placement this gave registers at 281.6 to
 332.3 ps (skew 50.7 ps, mean 312.6 ps) and macro clock pins within 9 ps of
