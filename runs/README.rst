@@ -287,7 +287,8 @@ the sign-off run's KLayout deck.
      - 546d3d3
      - ``make signoff`` from a fresh checkout (placement made at 7eb3063,
        same inputs): clock tree with no clock pin over 60 ps at TT (worst
-       50.0 ps), global route; stopped during detailed route
+       50.0 ps), global route; stopped in the 1st iteration of detailed
+       route (26,611 violations at 50%, paging)
      - +0.5 after the tree's repair
      - repaired in full at global route (3,952 buffers)
      - 0

@@ -85,3 +85,17 @@ and 3,898). The stage took 5,461 s at six threads, 3,685 s of it in the
 single-threaded hold repair (layout-8: 3,166 s for the whole stage). This
 machine ran every stage 1.7 to 2.1 times slower than layout-8's
 (synthesis to placement 2,270 s at eight threads beside the tree trial, against 1,240 s; the tree 1,802 s against 860).
+
+Detailed route (stopped)
+------------------------
+
+Detailed route started at 12 threads after global route. Its 0th
+iteration ended with 21,474 violations after about 45 minutes; 37 minutes
+into the 1st iteration it stood at 50% with 26,611 violations, 46.6 GB
+resident of the 47 GB machine and 7 GB of the swap that
+``scripts/route_memory.sh`` adds in use, paging at about 3 MB/s each way
+(``vmstat``). The run was stopped there, so it has no routed database, no
+extraction and no sign-off verdict; whether the ``clocks`` check now passes
+is not known from it. The paging slows the router on this machine, which
+is the memory item still open: at 12 threads the router's peak (48.9 GB in
+layout-8) does not fit in memory here.
