@@ -24,36 +24,32 @@ if {[info exists ::env(DIAG_SPEF)]} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 puts "mean (sdc.tcl): [mean_clock_arrival clk]"
-# slew at register clock pins
-set worst {}
-set over 0
-set n 0
-foreach pin [sta::all_registers -clock_pins] {
-  set s [get_property $pin slew_max_rise]
-  if {![string is double -strict $s]} continue
-  incr n
-  lappend worst [list $s [get_full_name $pin]]
-  if {$s > 60.0} { incr over }
+# Slew at a list of pins: prints the count read, the count over 60 ps and
+# the worst few, and returns the count read
+proc report_slew {label pins shown} {
+  set worst {}
+  set over 0
+  foreach pin $pins {
+    set s [get_property $pin slew_max_rise]
+    if {![string is double -strict $s]} continue
+    lappend worst [list $s [get_full_name $pin]]
+    if {$s > 60.0} { incr over }
+  }
+  set worst [lsort -real -decreasing -index 0 $worst]
+  puts "$label [llength $worst], slew over 60 ps: $over"
+  foreach w [lrange $worst 0 [expr {$shown - 1}]] { puts [format "  slew %.1f %s" {*}$w] }
+  return [llength $worst]
 }
-set worst [lsort -real -decreasing -index 0 $worst]
-puts "clock pins $n, slew over 60 ps: $over"
-foreach w [lrange $worst 0 9] { puts [format "  slew %.1f %s" {*}$w] }
-if {$n == 0} {
+
+# slew at register clock pins
+if {[report_slew "clock pins" [sta::all_registers -clock_pins] 10] == 0} {
   fail "no register clock pin has a slew"
 }
 # slew at the clock gates' clock pins, which the taps drive
-set worst {}
-set over 0
-foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  set pin [get_pins -of_objects $inst -filter "name == CLK"]
-  set s [get_property $pin slew_max_rise]
-  if {![string is double -strict $s]} continue
-  lappend worst [list $s [get_full_name $pin]]
-  if {$s > 60.0} { incr over }
-}
-set worst [lsort -real -decreasing -index 0 $worst]
-puts "clock gate CLK pins [llength $worst], slew over 60 ps: $over"
-foreach w [lrange $worst 0 4] { puts [format "  slew %.1f %s" {*}$w] }
+set gate_pins [lmap inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  get_pins -of_objects $inst -filter "name == CLK"
+}]
+report_slew "clock gate CLK pins" $gate_pins 5
 
 # Registers on port paths against the mean arrival
 # The registers that paths from inputs end at and paths to outputs start
