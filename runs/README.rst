@@ -286,15 +286,19 @@ the sign-off run's KLayout deck.
    * - layout-10
      - 546d3d3
      - ``make signoff`` from a fresh checkout (placement made at 7eb3063,
-       same inputs): clock tree with no clock pin over 60 ps at TT (worst
-       50.0 ps), global route; stopped in the 1st iteration of detailed
-       route (26,611 violations at 50%, paging)
-     - +0.5 after the tree's repair
-     - repaired in full at global route (3,952 buffers)
+       same inputs; detailed route stopped once and resumed at bad915a,
+       no stage input changed): clock tree with no clock pin over 60 ps
+       at TT (worst 50.0 ps); every project script passes, clock report
+       skew 61.5 ps and insertion 336.1 ps at SS; 25 sign-off checks
+       passed, ``clocks`` among them, ``routing`` still running when
+       recorded
+     - +11.3 after the ECO (flow estimate with sign-off's parasitics);
+       sign-off's slack check passed
+     - +4.6 at FF (flow estimate); sign-off's slack check passed
      - 0
-     - not reached
-     - not counted
-     - not counted
+     - 0 violations in detailed route; sign-off's drc check passed
+     - 168,212
+     - not recorded
      - ``layout-10.rst``
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-6),

@@ -10,12 +10,11 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block, run layout-6 (commit 833c9a1 on the frozen RTL of
-3301af2; `make layout-picture` gave the same file as for layout-4), signal
-wires without the supply grid: the five factor banks along
-the north edge, the two register files on the west edge, egress pins on the
-north edge, ingress pins on the west edge, scan pins on the south edge and
-the clock at the southwest corner.*
+*The routed block, run layout-10 (commit bad915a, `make layout-picture`),
+signal wires without the supply grid: the five factor banks along the north
+edge, the two register files on the west edge, egress pins on the north
+edge, ingress pins on the west edge, scan pins on the south edge and the
+clock at the southwest corner.*
 
 ## Status
 
@@ -41,9 +40,12 @@ The design is not signed off. The RTL is frozen at commit 3301af2 with
   more than 24 registers. At the tree of run layout-10
   (`runs/layout-10.rst`, placement parasitics) no clock pin is over 60 ps
   at the typical corner (worst 50.0 ps), and the registers on port paths
-  sit within 4.5 ps of the mean arrival. That run reached global route
-  with no overflow and hold repaired in full, and was stopped during
-  detailed route; it is not yet through sign-off.
+  sit within 4.5 ps of the mean arrival. The same run, resumed at
+  detailed route in its own checkout at commit bad915a (no stage input
+  changed), routed with no violation and went through sign-off; see the
+  Sign-off row below for its verdict. Every project script passed: the
+  clock report at SS, extracted, reads 274.5 to 336.1 ps (mean 308.4 ps,
+  skew 61.5 ps), macro clock pins within 16.4 ps of their read registers.
 
 Still open: `SIGNOFF PASS` with every project script in one full run of
 the current tree (the clock targets stay on `signoff/pending` until
@@ -62,9 +64,9 @@ swap where memory and swap fall short).
 | Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
 | Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.2 ps in func, after the Vt ECO (+3.6 ps before it) | layout-6, sign-off | met |
 | Hold at FF, extracted | no violation | +6.7 ps in func and shift | layout-6, sign-off | met |
-| Insertion delay | at most 350 ps | scripted tree 344.3 ps at SS, extracted, in a full run (layout-8, sign-off failed on `clocks`); builder's tree 408.9 ps (layout-6) | layout-8 (`scripts/clock_report.tcl`) | met in layout-8, open until a run passes sign-off |
-| Skew | at most 80 ps | 68.5 ps at SS, extracted (layout-8); 45.4 ps at the tree of layout-10, placement parasitics; builder's tree 92.8 ps (layout-6) | layout-8, layout-10 | met in layout-8, open until a run passes sign-off |
-| Macro clock pins | within 40 ps of their read registers | all nine within 18.1 ps | layout-6 | met |
+| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted (scripted tree, layout-10; 344.3 ps in layout-8); builder's tree 408.9 ps (layout-6) | layout-10 (`scripts/clock_report.tcl`; sign-off's `clocks` check passed) | met in layout-10, whose sign-off verdict is not yet in |
+| Skew | at most 80 ps | 61.5 ps at SS, extracted (layout-10; 68.5 ps in layout-8); builder's tree 92.8 ps (layout-6) | layout-10 | met in layout-10, whose sign-off verdict is not yet in |
+| Macro clock pins | within 40 ps of their read registers | all nine within 16.4 ps at SS, 12.8 ps at FF | layout-10 | met |
 | SLVT share | at most 35% | 1.4% (2,410 of 173,272 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-6 (`scripts/vt_leakage.tcl`) | met |
 | RVT share | at least 30% | 85.5% (148,158); LVT 13.1% (22,704); layout-4: 148,161 and 22,702 | layout-6 | met |
 | Typical-corner leakage | recorded | 1.0430 mW: cells 0.1407 mW, macros 0.9023 mW (typical-only views, an estimate); layout-4: 1.0429 mW | layout-6 | recorded |
@@ -76,7 +78,7 @@ swap where memory and swap fall short).
 | Slew | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst 0.3145 ns against 0.32 ns; layout-4: 1 pin over | layout-6, sign-off | met |
 | Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist; paths from `scan_en` +16.6 ps at the 10 ns shift period | layout-6 (`scripts/scan_shift.sh`, `scripts/scan_enable_timing.tcl`) | met |
 | Cell count | about 52,000 | 155,852 by sign-off's count (buffers and ties aside), 162,142 synthesized, 173,272 logic cells routed; sign-off's size check passes against the locked planned size of 320,000, which is not the specification's figure | layout-6 | missed against the specification |
-| Sign-off | `SIGNOFF PASS` and every project script | layout-6: `SIGNOFF PASS` (28 checks), the clock script fails; layout-8 (scripted tree, commit e2204b9): every project script passes, `SIGNOFF FAIL` on `clocks`, most likely clock-pin slew at TT over 60 ps (232 pins at the tree in layout-9); layout-10 (commit 546d3d3): 0 pins over 60 ps at the tree (worst 50.0 ps), not yet through sign-off | layout-6, layout-8 (`make signoff` from a fresh checkout), layout-10 at the tree | open |
+| Sign-off | `SIGNOFF PASS` and every project script | layout-10 (commit 546d3d3, resumed at bad915a): every project script passes and 25 of sign-off's checks passed, `clocks` among them, with its `routing` check still running when recorded, so no verdict yet; layout-8: `SIGNOFF FAIL` on `clocks`; layout-6: `SIGNOFF PASS`, the clock script failed | layout-10 (`make signoff` from a fresh checkout) | open |
 
 The specification gives about 52,000 cells; the first synthesis at
 `LANES` = 3 gave about 160,000, and the locked sign-off limits carry a
@@ -86,7 +88,8 @@ listed as a miss, not closed by the corrected limit. The 20,869 pipeline flops a
 the head and three lanes take most of it; three lanes is the smallest
 count that gives 42 cycles a modification. Detailed routing of the full
 block takes about 49 GB of memory and 86 minutes at 12 threads; global
-routing with the hold margin of 20 ps took 60 minutes (layout-6). See
+routing with the hold margin of 20 ps took 60 minutes (layout-6). On the slower machine of layout-10 detailed routing took 3 h 21 min
+(47.8 GB peak, up to about 7.9 GB of swap in use). See
 `doc/plan.rst` and `runs/`.
 
 ## Layout of the repository
