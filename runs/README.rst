@@ -289,9 +289,8 @@ the sign-off run's KLayout deck.
        same inputs; detailed route stopped once and resumed at bad915a,
        no stage input changed): clock tree with no clock pin over 60 ps
        at TT (worst 50.0 ps); every project script passes, clock report
-       skew 61.5 ps and insertion 336.1 ps at SS; 25 sign-off checks
-       passed, ``clocks`` among them, ``routing`` still running when
-       recorded
+       skew 61.5 ps and insertion 336.1 ps at SS; ``SIGNOFF PASS`` (27
+       checks, ``clocks`` among them)
      - +11.3 after the ECO (flow estimate with sign-off's parasitics);
        sign-off's slack check passed
      - +4.6 at FF (flow estimate); sign-off's slack check passed

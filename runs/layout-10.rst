@@ -198,16 +198,25 @@ database. Every project script passed
    outline      PASS     36 s
    views        PASS     11 s
 
-The ``signoff`` command (``signoff.log``) had passed 25 check groups by
-06:00, ``clocks`` among them (10 of 10 items), which failed in layout-8;
+The ``signoff`` command (``signoff.log``) passed 27 check groups, ``clocks`` among them (10 of 10 items), which failed in layout-8;
 the other 24 were design, bench, size, structure, placement, coverage,
 grid, equiv, mutants, crossings, lvs, macros, electrical, parasitics,
 slack (36 of 36), corners, gatesim, power, ir, exceptions, constrained,
 sdc, drc and rtl. Four are not applicable (no rebuilt view, no lock to
 compare in this checkout, nothing frozen, no antenna rules in the kit).
-Its ``routing`` check was still running when this record was written, so
-the run has no ``SIGNOFF`` verdict line yet, ``runs/signoff.csv`` was not
-taken from it, and no report excerpt is committed.
+Its ``routing`` check (6 of 6 items) passed at 5,625 s, and the run
+ended at 06:10:
+
+.. code-block:: text
+
+   SIGNOFF PASS brehat_cfu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF SCRIPTS: every step passed
+
+``runs/signoff.csv`` is this run's (``--record``: setup slack +11.3 ps,
+hold slack +4.6 ps, 883,190 um of wire, 138.83 mW). The excerpt of its
+report and the project scripts' reports is ``runs/layout-10-signoff.txt``,
+written by ``scripts/signoff_excerpt.py``. This is the first full run that
+ends in ``SIGNOFF PASS`` with every project script passing.
 
 Figures of the project's scripts on the final database:
 

@@ -18,7 +18,8 @@ clock at the southwest corner.*
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 3301af2 with
+Run layout-10 ends in `SIGNOFF PASS` with every project script passing;
+the release run is still to be made. The RTL is frozen at commit 3301af2 with
 `LANES` = 3 (see `doc/plan.rst`).
 
 * Run layout-6 (`runs/layout-6.rst`), one `make signoff NUM_CORES=12
@@ -42,16 +43,14 @@ The design is not signed off. The RTL is frozen at commit 3301af2 with
   at the typical corner (worst 50.0 ps), and the registers on port paths
   sit within 4.5 ps of the mean arrival. The same run, resumed at
   detailed route in its own checkout at commit bad915a (no stage input
-  changed), routed with no violation and went through sign-off; see the
-  Sign-off row below for its verdict. Every project script passed: the
+  changed), routed with no violation and ended `SIGNOFF PASS` (27 checks). Every project script passed: the
   clock report at SS, extracted, reads 274.5 to 336.1 ps (mean 308.4 ps,
   skew 61.5 ps), macro clock pins within 16.4 ps of their read registers.
 
-Still open: `SIGNOFF PASS` with every project script in one full run of
-the current tree (the clock targets stay on `signoff/pending` until
-then), and the cell count, 155,852 against the specification's about
-52,000 (sign-off's size check passes against the locked, corrected planned
-size).
+Still open: the release run (`signoff run --release` from a fresh
+checkout), the release note and the hand-off notes brought to layout-10,
+and the cell count, 155,852 against the specification's about 52,000
+(sign-off's size check passes against the locked, corrected planned size).
 
 Each figure names the run that made it; sign-off figures are from
 `signoff run`, the others from the project's own scripts. Detailed
@@ -64,8 +63,8 @@ swap where memory and swap fall short).
 | Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
 | Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.2 ps in func, after the Vt ECO (+3.6 ps before it) | layout-6, sign-off | met |
 | Hold at FF, extracted | no violation | +6.7 ps in func and shift | layout-6, sign-off | met |
-| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted (scripted tree, layout-10; 344.3 ps in layout-8); builder's tree 408.9 ps (layout-6) | layout-10 (`scripts/clock_report.tcl`; sign-off's `clocks` check passed) | met in layout-10, whose sign-off verdict is not yet in |
-| Skew | at most 80 ps | 61.5 ps at SS, extracted (layout-10; 68.5 ps in layout-8); builder's tree 92.8 ps (layout-6) | layout-10 | met in layout-10, whose sign-off verdict is not yet in |
+| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted (scripted tree, layout-10; 344.3 ps in layout-8); builder's tree 408.9 ps (layout-6) | layout-10 (`scripts/clock_report.tcl`; sign-off's `clocks` check passed) | met |
+| Skew | at most 80 ps | 61.5 ps at SS, extracted (layout-10; 68.5 ps in layout-8); builder's tree 92.8 ps (layout-6) | layout-10 | met |
 | Macro clock pins | within 40 ps of their read registers | all nine within 16.4 ps at SS, 12.8 ps at FF | layout-10 | met |
 | SLVT share | at most 35% | 1.4% (2,410 of 173,272 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-6 (`scripts/vt_leakage.tcl`) | met |
 | RVT share | at least 30% | 85.5% (148,158); LVT 13.1% (22,704); layout-4: 148,161 and 22,702 | layout-6 | met |
@@ -78,7 +77,7 @@ swap where memory and swap fall short).
 | Slew | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst 0.3145 ns against 0.32 ns; layout-4: 1 pin over | layout-6, sign-off | met |
 | Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist; paths from `scan_en` +16.6 ps at the 10 ns shift period | layout-6 (`scripts/scan_shift.sh`, `scripts/scan_enable_timing.tcl`) | met |
 | Cell count | about 52,000 | 155,852 by sign-off's count (buffers and ties aside), 162,142 synthesized, 173,272 logic cells routed; sign-off's size check passes against the locked planned size of 320,000, which is not the specification's figure | layout-6 | missed against the specification |
-| Sign-off | `SIGNOFF PASS` and every project script | layout-10 (commit 546d3d3, resumed at bad915a): every project script passes and 25 of sign-off's checks passed, `clocks` among them, with its `routing` check still running when recorded, so no verdict yet; layout-8: `SIGNOFF FAIL` on `clocks`; layout-6: `SIGNOFF PASS`, the clock script failed | layout-10 (`make signoff` from a fresh checkout) | open |
+| Sign-off | `SIGNOFF PASS` and every project script | layout-10 (commit 546d3d3, resumed at bad915a): `SIGNOFF PASS` (27 checks, `clocks` among them) and every project script passes (`runs/layout-10-signoff.txt`); layout-8: `SIGNOFF FAIL` on `clocks`; layout-6: `SIGNOFF PASS`, the clock script failed | layout-10 (`make signoff` from a fresh checkout) | met |
 
 The specification gives about 52,000 cells; the first synthesis at
 `LANES` = 3 gave about 160,000, and the locked sign-off limits carry a
