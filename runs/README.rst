@@ -291,16 +291,15 @@ the sign-off run's KLayout deck.
        at TT (worst 50.0 ps); every project script passes, clock report
        skew 61.5 ps and insertion 336.1 ps at SS; ``SIGNOFF PASS`` (27
        checks, ``clocks`` among them)
-     - +11.3 after the ECO (flow estimate with sign-off's parasitics);
-       sign-off's slack check passed
-     - +4.6 at FF (flow estimate); sign-off's slack check passed
+     - +11.3 (sign-off, func at SS, after the Vt ECO)
+     - +4.6 (sign-off, func and shift at FF)
      - 0
      - 0 violations in detailed route; sign-off's drc check passed
      - 168,212
      - not recorded
      - ``layout-10.rst``
 
-``signoff.csv`` holds the figures of the latest full sign-off run (layout-6),
+``signoff.csv`` holds the figures of the latest full sign-off run (layout-10),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 place-1 was made with an earlier state of the flow's synthesis settings,

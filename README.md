@@ -61,14 +61,14 @@ swap where memory and swap fall short).
 |---|---|---|---|---|
 | Sustained rate | at most 42 cycles a modification | 42.0 | bench workload, 3301af2 | met, no margin |
 | Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
-| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.2 ps in func, after the Vt ECO (+3.6 ps before it) | layout-6, sign-off | met |
-| Hold at FF, extracted | no violation | +6.7 ps in func and shift | layout-6, sign-off | met |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.3 ps in func, after the Vt ECO (-2.9 ps before it, by the ECO's own timing); layout-6: +11.2 ps | layout-10, sign-off (`runs/layout-10-signoff.txt`) | met |
+| Hold at FF, extracted | no violation | +4.6 ps in func and shift; layout-6: +6.7 ps | layout-10, sign-off | met |
 | Insertion delay | at most 350 ps | 336.1 ps at SS, extracted (scripted tree, layout-10; 344.3 ps in layout-8); builder's tree 408.9 ps (layout-6) | layout-10 (`scripts/clock_report.tcl`; sign-off's `clocks` check passed) | met |
 | Skew | at most 80 ps | 61.5 ps at SS, extracted (layout-10; 68.5 ps in layout-8); builder's tree 92.8 ps (layout-6) | layout-10 | met |
 | Macro clock pins | within 40 ps of their read registers | all nine within 16.4 ps at SS, 12.8 ps at FF | layout-10 | met |
-| SLVT share | at most 35% | 1.4% (2,410 of 173,272 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-6 (`scripts/vt_leakage.tcl`) | met |
-| RVT share | at least 30% | 85.5% (148,158); LVT 13.1% (22,704); layout-4: 148,161 and 22,702 | layout-6 | met |
-| Typical-corner leakage | recorded | 1.0430 mW: cells 0.1407 mW, macros 0.9023 mW (typical-only views, an estimate); layout-4: 1.0429 mW | layout-6 | recorded |
+| SLVT share | at most 35% | 0.4% (713 of 168,212 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-10 (`scripts/vt_leakage.tcl`) | met |
+| RVT share | at least 30% | 86.4% (145,325); LVT 13.2% (22,174); layout-4: 148,161 and 22,702 | layout-10 | met |
+| Typical-corner leakage | recorded | 0.9608 mW: cells 0.0585 mW, macros 0.9023 mW (typical-only views, an estimate); layout-4: 1.0429 mW | layout-10 | recorded |
 | Utilization | 54% at the floorplan | 53.42% by the floorplan estimate, 53.37% placed (layout-4); 56.02% routed with taps, tree and repair, in the frozen outline | layout-6 (`scripts/check_floorplan.tcl`) | met |
 | Outline | height 1.2 x width, frozen at RTL freeze | core 214.218 x 257.040 um (aspect 1.1999), die 218.538 x 261.360 um (57,117.1 um2, sign-off's goal) | layout-6 | met |
 | Pin sides | clock and reset southwest, ingress west, egress north, scan south | as specified | layout-6 (`scripts/check_floorplan.tcl`) | met |
