@@ -12,9 +12,9 @@ Clock and reset
   where the baseband clock spine ends. The specification allows at most
   350 ps of insertion delay inside the block, from the pin, for balancing
   with the neighbours, and 80 ps of skew. The clock tree is built by
-  script (``flow/scripts/clock_top.tcl``). In the latest full run,
-  layout-8 (commit e2204b9, ``scripts/clock_report.tcl`` on the final
-  database with extracted parasitics), the register arrivals were:
+  script (``flow/scripts/clock_top.tcl``). In run layout-10 (tree of commit
+  546d3d3, ``scripts/clock_report.tcl`` on the final database with extracted
+  parasitics, late arrivals with OCV) the register arrivals were:
 
   .. list-table::
      :header-rows: 1
@@ -22,28 +22,32 @@ Clock and reset
      * - Corner
        - Earliest (ps)
        - Mean (ps)
-       - Latest (ps)
+       - Latest, the insertion delay (ps)
        - Skew (ps)
        - Macro clock pins to their read registers
      * - SS
-       - 275.8
-       - 307.6
-       - 344.3
-       - 68.5
-       - within 11.2 ps
+       - 274.5
+       - 308.4
+       - 336.1
+       - 61.5
+       - within 16.4 ps (bank 3, early)
      * - FF
-       - 196.5
-       - 219.4
-       - 257.0
-       - 60.5
-       - within 15.0 ps
+       - 195.3
+       - 219.9
+       - 248.5
+       - 53.2
+       - within 12.8 ps (bank 0, early)
 
-  That run failed sign-off's ``clocks`` check, most likely on clock-pin
-  slew at the typical corner; the tree of commit 546d3d3 bounds that slew,
-  and its latency after routing is not yet measured. At the tree stage of
-  run layout-10 (placement parasitics, SS) its registers arrived at 281.6
-  to 327.0 ps, mean 312.4 ps. The chip balances against the mean of the
-  signed-off run, which these notes will give once it is made.
+  The chip balances its tree against the mean, 308.4 ps at SS and 219.9 ps
+  at FF. At SS the five factor banks' clock pins arrive 1.3 to 16.4 ps ahead
+  of their read registers and the two register files' 5.8 to 10.3 ps after
+  them. Sign-off's ``clocks`` check passed on this database, and its worst
+  register clock pin slewed 50.8 ps at the typical corner (60 ps allowed).
+  Sign-off reports a mean arrival of its own, 284.1 ps at SS and 203.3 ps
+  at FF, and the 438 registers on port paths
+  were within 23.9 ps of it at every corner. The views' constraints count
+  the port budgets from the register nearest that mean, not from the
+  late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
   reset at the third edge after it rises. The channel predictor's
@@ -157,10 +161,12 @@ Ports
 
 The die is 218.538 x 261.360 um, fixed at RTL freeze, with the core
 2.16 um inside each edge. The pin placement step puts each port group in a
-span of its edge (``flow/scripts/pins.tcl``), given in the table from the
-west end of the north and south edges and from the south end of the west
-edge. The pin placer uses M4 and M6 on the west edge and M5 on the north and
-south edges (``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``).
+span of its edge (``flow/scripts/pins.tcl``). Spans and pin positions are
+given from the west end of the north and south edges and from the south end
+of the west edge. The pin placer may use M4 and M6 on the west edge and M5
+on the north and south edges (``IO_PLACER_H`` and ``IO_PLACER_V`` in
+``flow/config.mk``). The pin layers and positions in the table are those of
+the LEF of run layout-10.
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +174,32 @@ south edges (``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``).
    * - Group
      - Edge
      - Span
+     - Pins in run layout-10 (um)
      - Pin layers
      - Budget outside the block
    * - ``s_axis_*``
      - west
      - from 5.0 um to 1 um below the lower register file
-     - M4, M6
+     - 82.5 to 95.0
+     - M4
      - 376 ps input and output delay; the predictor abuts
    * - ``m_axis_*``
      - north
      - 2.5 um in from either end
+     - 74.7 to 114.1
      - M5
      - 470 ps; the weight engine sits across the baseband, 10 fF load
    * - ``scan_*``
      - south
      - from 5.0 um to 2.5 um short of the east end
+     - 5.0 to 199.7
      - M5
      - 40% of the period
    * - ``clk``, ``rst_n``
      - southwest corner, on the west edge
      - 2.5 to 4.5 um
-     - M4, M6
+     - 4.4 (``clk``), 4.5 (``rst_n``)
+     - M6
      - driven by BUFx4_ASAP7_75t_R or stronger
 
 The register files are flush with the west edge of the core, and the ingress
@@ -231,30 +242,74 @@ every other output an output delay of 0 to 4 ns (40% of the period), counted
 from the block's mean clock arrival. The functional mode holds ``scan_en``
 at 0.
 
+In run layout-10 the 16 chains hold all 20,869 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+     - ``scan_in`` to ``scan_out``
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 1,304
+     - not inverted
+   * - 3, 6, 9, 12, 15
+     - 1,305
+     - inverted
+
+A full load takes 1,305 shift cycles, 13.05 us at 100 MHz.
+``scripts/scan_shift.sh`` shifted 2,626 cycles through the final netlist of
+run layout-10, in a simulation without delays, and found no error on any
+chain or flop. Sign-off's shift mode at 10 ns passed with +5,548.6 ps of
+setup slack at SS and +4.6 ps of hold slack at FF.
+
+The switching of ``scan_en`` is timed apart from sign-off (see What was not
+checked). ``scripts/scan_enable_timing.tcl`` releases it from the case
+analysis and times every path from it at the shift period, on the final
+database at SS with extracted parasitics and the 4 ns input delay of the
+shift mode. In run layout-10 it reached 21,729 endpoints, with a worst
+setup slack of +95.8 ps and a worst hold slack of +51.1 ps. The test
+program must therefore switch ``scan_en`` within the 4 ns input delay of
+the shift mode.
+
 Vt shares and leakage
 ---------------------
 
-At the first timing closure (run layout-4, commit 5f6c38d: setup and hold
-pass at sign-off in both modes), over the 173,272 logic cells without taps
-and fill (``scripts/vt_leakage.tcl`` on the final database):
+The table gives the Vt shares and the leakage at the typical corner at the
+first timing closure, run layout-4 (commit 5f6c38d, setup and hold passed
+at sign-off in both modes), and at hand-off, run layout-10 (tree of commit
+546d3d3, with the Vt swaps of the ECO on the route resumed at bad915a).
+Both columns come from ``scripts/vt_leakage.tcl`` on the run's final
+database and count logic cells without taps and fill. The macros' leakage
+is an estimate from their typical-only views.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - layout-4
-   * - SLVT
-     - 2,409 cells, 1.4% (at most 35%)
+     - Run layout-4
+     - Run layout-10
+   * - logic cells
+     - 173,272
+     - 168,212
+   * - SLVT (at most 35%)
+     - 2,409, 1.4%
+     - 713, 0.4%
    * - LVT
-     - 22,702 cells, 13.1%
-   * - RVT
-     - 148,161 cells, 85.5% (at least 30%)
-   * - leakage at the typical corner
-     - 1.0429 mW: cells 0.1406 mW, macros 0.9023 mW (an estimate from the
-       macros' typical-only views)
-
-The figures at hand-off will stand beside these once the release run is
-made.
+     - 22,702, 13.1%
+     - 22,174, 13.2%
+   * - RVT (at least 30%)
+     - 148,161, 85.5%
+     - 145,325, 86.4%
+   * - leakage of the cells
+     - 0.1406 mW
+     - 0.0585 mW
+   * - leakage of the macros (estimate)
+     - 0.9023 mW
+     - 0.9023 mW
+   * - total leakage at the typical corner
+     - 1.0429 mW
+     - 0.9608 mW
 
 Power
 -----
@@ -262,10 +317,12 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its grid (``flow/scripts/pdn.tcl``), which run north to south over
 the whole core, and the chip's grid lands on them. The exact strap positions
-are the ``VDD`` and ``VSS`` shapes of the LEF. The static drop inside the
-block is held to 3% of the supply, counting 4 mW for each factor bank and
-2 mW for each register file, so the chip's grid must leave the rest of its
-budget for its own drop.
+are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-10 there are
+ten of each, 1.6 um wide and running from y = 2.151 um to 259.209 um, with
+the westmost ``VSS`` strap at x = 6.288 um and the westmost ``VDD`` strap at
+x = 9.488 um. The specification holds the static drop inside the block to
+3% of the supply, so the chip's grid must leave the rest of its budget for
+its own drop.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +375,38 @@ it has straps only where the stack from M6 to M9 needs them. Over each bank
 and register file, M5 straps of 0.12 um at a 2.16 um pitch join the macro's
 M4 supply rails to the M6 straps.
 
+Sign-off measures power on the workload, a gate-level simulation of the
+final netlist in the functional mode with ``clk`` at 941 ps, at the typical
+corner with extracted parasitics. Glitches are left out, since the
+simulation has no cell delays. Each factor bank counts 4 mW and each
+register file 2 mW on top of what its typical-only view gives, so the macro
+power and the drop are estimates. The static drop is solved at that power
+and the typical supply of 0.7 V, with each net fed over the whole length of
+its ten M9 pin straps as an ideal supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run layout-10
+   * - power on the workload
+     - 138.83 mW
+   * - macros (estimate)
+     - 50.95 mW, about 7.05 mW for each bank and 7.85 mW for each register
+       file
+   * - combinational, sequential and clock network
+     - 40.92, 34.09 and 12.87 mW
+   * - leakage within the total
+     - 0.96 mW
+   * - static drop on ``VDD``
+     - 2.02% (14.1 mV), worst at register file 1 (x = 6.34 um, y = 112.9 um)
+   * - static drop on ``VSS``
+     - 1.34% (9.37 mV), at the same register file
+
+The drop holds only if the chip's grid feeds every M9 strap along its
+length. A grid that lands on fewer straps or on part of their length was
+not analysed.
+
 Views
 -----
 
@@ -343,8 +432,9 @@ Views
    * - ``brehat_cfu.spef``
      - extracted parasitics
    * - ``brehat_cfu.func.sdc``, ``brehat_cfu.shift.sdc``
-     - the constraints of each mode as timed, with the port budgets resolved
-       against the block's clock arrival
+     - the constraints of each mode as timed, with the port budgets counted
+       from the register nearest the block's mean clock arrival
+       (``-reference_pin``)
 
 The timing models carry the block's clock latency inside them, so the top
 balances its tree against the latency that the views give.
@@ -358,18 +448,20 @@ elsewhere). The arcs count from the clock edge at the ``clk`` pin, while the
 budgets count from the registers' mean clock arrival, so the script takes
 that mean (``--latency``, from ``scripts/clock_report.tcl``) and gives the
 margin left with the chip's clock at the block's pin that much ahead of the
-block's registers. The FF margins use the same latency as the SS ones.
+block's registers. The script applies one latency to both corners, so we
+run it once with each corner's mean and take that corner's margins.
 
-Port timing of run layout-6
----------------------------
+Port timing of run layout-10
+----------------------------
 
-From the views of run layout-6 (commit 833c9a1), by
-``python3 scripts/port_timing.py --rst --latency 343.4 build/views``, with
-the mean register arrival of that run at SS. Times are in ps. The arcs
-count from the ``clk`` pin and include the block's insertion delay, and the
-margins assume the chip's clock at the pin 343.4 ps ahead of the block's
-registers, as the budgets do. ``scan_en`` has no arcs in the functional
-models. These figures will change with the scripted clock tree.
+From the views of run layout-10, by
+``python3 scripts/port_timing.py --rst --latency 308.4 build/views`` for
+all but the last column and the same with ``--latency 219.9`` for the
+margins at FF, each the mean register arrival of that run at its corner.
+Times are in ps. The arcs count from the ``clk`` pin and include the
+block's insertion delay, and the margins assume the chip's clock at the pin
+that mean ahead of the block's registers, as the budgets do. ``scan_en``
+has no arcs in the functional models.
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +482,14 @@ models. These figures will change with the scripted clock tree.
      - in
      - 941
      - 376
-     - -91.1
-     - -104.4
-     - 175.7
-     - 153.7
+     - -68.3
+     - -96.6
+     - 157.8
+     - 146.3
      -
      -
-     - 284.7
-     - 298.0
+     - 296.9
+     - 413.7
    * - ``s_axis_tready``
      - out
      - 941
@@ -406,10 +498,10 @@ models. These figures will change with the scripted clock tree.
      -
      -
      -
-     - 511.0
-     - 308.1
-     - 369.4
-     - 572.3
+     - 480.7
+     - 301.4
+     - 364.7
+     - 455.5
    * - ``m_axis_*`` outputs
      - out
      - 941
@@ -418,34 +510,34 @@ models. These figures will change with the scripted clock tree.
      -
      -
      -
-     - 730.2
-     - 409.6
-     - 56.2
-     - 376.8
+     - 710.9
+     - 422.6
+     - 40.5
+     - 240.3
    * - ``m_axis_tready``
      - in
      - 941
      - 470
-     - 14.7
-     - -7.1
-     - 162.2
-     - 129.0
+     - 51.7
+     - 8.4
+     - 150.4
+     - 139.4
      -
      -
-     - 84.9
-     - 106.7
+     - 82.9
+     - 214.7
    * - ``scan_in``
      - in
      - 10000
      - 4000
-     - -65.4
-     - -104.3
-     - 149.6
-     - 146.1
+     - -87.7
+     - -106.7
+     - 164.7
+     - 148.3
      -
      -
-     - 5694.0
-     - 5732.9
+     - 5751.3
+     - 5858.8
    * - ``scan_en``
      - in
      - 10000
@@ -466,22 +558,27 @@ models. These figures will change with the scripted clock tree.
      -
      -
      -
-     - 522.6
-     - 319.1
-     - 5792.8
-     - 5996.3
+     - 494.5
+     - 299.4
+     - 5785.9
+     - 5892.5
    * - ``rst_n``
      - in
      - 941
      - 376.4
-     - -110.2
-     - -106.3
+     - -65.1
+     - -91.9
      -
      -
      -
      -
-     - 303.4
-     - 299.5
+     - 293.3
+     - 408.6
+
+The egress outputs at SS leave the least, 40.5 ps. Sign-off timed the same
+budget inside the block, from the register nearest its own mean, at
++19.6 ps (``u_egress/out_beat[221]`` to ``m_axis_tdata[221]``, functional
+mode at SS).
 
 What the views leave out
 ------------------------
@@ -489,9 +586,9 @@ What the views leave out
 * The views hold no scan chain order. ``make views`` does not copy
   ``scan_chains.txt``, so the test team takes it from the flow's results.
 * There is no timing model of the shift mode. Both models are written with
-  the functional constraints, in which ``scan_en`` is held at 0, so they may
-  have no arc for ``scan_en`` or ``scan_in``. Only the constraints of the
-  shift mode are written.
+  the functional constraints, in which ``scan_en`` is held at 0. The models
+  of run layout-10 have setup and hold arcs for ``scan_in`` but none for
+  ``scan_en``. Only the constraints of the shift mode are written.
 * There is no typical corner. The models are at SS and FF, and both are
   timed with the one SPEF of the final stage. The macros have one typical
   view for both corners, so the two models differ by the standard cells'
@@ -509,15 +606,17 @@ What was not checked
   reaches every scan flop, clock gate and SRAM enable, since each holds it
   by case analysis. ``scripts/scan_enable_timing.tcl`` times it at the shift
   period instead, in ``scripts/signoff.sh`` (implementation plan, Timing
-  exceptions). Its margin on layout-6 was 16.6 ps of the 10 ns period, so
-  the test program must switch ``scan_en`` with the 4 ns input delay of the
-  shift mode at the most.
+  exceptions), with the result given under Test.
 * ``scripts/check_views.py`` compares the ports of the netlist, the LEF and
   both models with the module header of the RTL, and checks the LEF's pin
   edges and layers, the supply pins on M9 and the obstructions on M1 to M7.
   It does not compare pin positions with the spans above, the LEF with the
   GDS, or the models' arcs with the block's own timing, and it reads the
   SPEF for its net count only.
+  It passed on the views of run layout-10 (14 ports, 441 bits). The
+  clock-to-output that it prints (973.9 ps at SS, 527.9 ps at FF) is the
+  largest entry of the tables, at their largest load, and not a figure at
+  the load of the constraints.
 * ``scripts/port_timing.py`` prints a negative margin but does not fail on
   it, and the functional models carry no arc for ``scan_en``.
 * That the predictor and the weight engine reset their streams with

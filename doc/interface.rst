@@ -68,11 +68,11 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - scan chain inputs
+     - scan chain inputs, one for each of the 16 chains
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs
+     - scan chain outputs, one for each of the 16 chains
 
 A beat is transferred on a rising edge of ``clk`` at which both ``tvalid``
 and ``tready`` are high. The block follows the AXI4-Stream rules: once
@@ -286,16 +286,16 @@ A factor load writes its 40 bank words through the same bank port that the
 egress reads factors from, in the bank cycles that the column table leaves
 free. When both wait, they take the port in turns, so readouts of other
 subbands cannot starve a load. The ingress buffers four beats, and the first
-four beats of a load may be taken while its header still waits as described
-under Ordering. From the handshake of its fifth beat to that of its last, the
-block holds a factor load's beats (``s_axis_tvalid`` high and
-``s_axis_tready`` low) for at most 200 cycles in all, whatever the egress is
-reading and whether ``m_axis_tready`` is high or not. Each of the 40 words
-waits for at most one readout word ahead of it and for the busy cycles of
-its bank. Stepping both word sequences through every phase of the column
-table gives at most 160 cycles for the whole factor, and the rest is margin.
-A load that meets no readout is held for about 17 cycles, because its 34
-payload beats make 40 bank words.
+four beats of a load (the header among them) may be taken while its header
+still waits as described under Ordering. From the handshake of its fifth
+beat to that of its last, the block holds a factor load's beats
+(``s_axis_tvalid`` high and ``s_axis_tready`` low) for at most 200 cycles in
+all, whatever the egress is reading and whether ``m_axis_tready`` is high or
+not. Each of the 40 words waits for at most one readout word ahead of it and
+for the busy cycles of its bank. Stepping both word sequences through every
+phase of the column table gives at most 160 cycles for the whole factor, and
+the rest is margin. A load that meets no readout is held for about 17
+cycles, because its 34 payload beats make 40 bank words.
 
 Registers
 ---------
@@ -349,14 +349,15 @@ counted from the first that sees it high. A pulse that one edge sees is
 enough. From the edge at which it asserts, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, and they stay low to the end of the first cycle
 after it is released, so no beat is taken or offered while the logic behind
-a port is in reset. ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-and ``s_axis_tready`` are never unknown once the reset has acted. A packet
-cut by reset is lost on both sides, and so are the pairs in flight and their
-responses. After reset all subbands are invalid, the counters, sticky bits
-and SCRATCH are zero, and the factor banks and vector store keep undefined
-contents. The predictor and the weight engine must reset their stream
-interfaces with the same reset, as ARESETn does for AXI4-Stream, because a
-factor cut in mid-packet has no ``tlast``.
+a port is in reset. ``m_axis_tlast`` and ``m_axis_tuser`` are cleared to
+zero at the same edge, so none of these four outputs is unknown once the
+reset has acted. ``m_axis_tdata`` has no reset and is defined only while
+``m_axis_tvalid`` is high. A packet cut by reset is lost on both sides, and
+so are the pairs in flight and their responses. After reset all subbands are
+invalid, the counters, sticky bits and SCRATCH are zero, and the factor
+banks and vector store keep undefined contents. The predictor and the weight
+engine must reset their stream interfaces with the same reset, as ARESETn
+does for AXI4-Stream, because a factor cut in mid-packet has no ``tlast``.
 
 ``scan_en`` must be low in functional mode. ``scan_in`` and ``scan_out`` are
 used only in scan shift. The chains are stitched after placement, so in the

@@ -87,7 +87,8 @@ recorded in the README. Since then flow/config.mk gives it as
 ``CORE_OUTLINE``, and the floorplan takes it as given rather than deriving
 it from the synthesized area, so a synthesis setting no longer moves it;
 the outline report still gives the utilization that results. Sign-off's
-limits hold the die area between 57,117.0 and 57,117.2 um2.
+limits hold the die area between 57,117.0 and 57,117.2 um2, and run
+layout-10 met them at 57,117.1 um2.
 
 RTL freeze
 ----------
@@ -120,9 +121,9 @@ test, and that reason goes into the commit message.
 Since layout-4 the floorplan script takes this outline as given
 (``CORE_OUTLINE`` in flow/config.mk), so that neither an RTL change nor a
 synthesis setting moves it; the floorplan check holds it to the frozen size
-and an aspect of 1.2 and reports the utilization that results (53.42% by
-the floorplan script's estimate in layout-4, with the sequencer synthesized
-inside the core).
+and an aspect of 1.2 and reports the utilization that results (53.30%
+after the floorplan and 54.75% routed in run layout-10, with the sequencer
+synthesized inside the core).
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,12 @@ and 10% on the macros, whose views are typical only. Setup uncertainty is
    * - ``m_axis_tready``
      - 443 ps into the skid buffer's registers only
 
+In run layout-10 every path met timing at sign-off. The worst setup slack was
++11.3 ps in the functional mode at SS (from the sequencer into lane 0's
+real scale stage), the worst hold slack +4.6 ps at FF, and the egress
+outputs kept +19.6 ps at SS (``u_egress/out_beat[221]`` to
+``m_axis_tdata[221]``).
+
 Figures that rest on the macros' typical-only views are estimates.
 
 Timing exceptions
@@ -239,14 +246,16 @@ mode times them, since each holds ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``). ``scripts/scan_enable_timing.tcl`` times them
 instead. It loads the final layout at SS with the extracted parasitics, applies the ``shift``
 constraints, releases ``scan_en`` from the case analysis and times every
-path from it (21,235 endpoints), with the 4 ns input delay of the shift
-mode. On layout-6 the worst setup slack was +16.6 ps and the worst hold
-slack +95.0 ps, so no path from ``scan_en`` fails at the shift period, and
-the script fails where the setup slack is negative (seen once with the bar
-set to 100 ps). The margin is small because the placement's buffering of
-``scan_en`` is a chain of about 40 BUFx5 RVT buffers of 150 ps each
-(5.8 ns from the port to the last scan enable), which a balanced tree
-would cut. The script runs in ``scripts/signoff.sh``.
+path from it (21,729 endpoints in run layout-10), with the 4 ns input
+delay of the shift mode. There the worst setup slack was
++95.8 ps and the worst hold slack +51.1 ps, so no path from ``scan_en``
+fails at the shift period, and the script fails where the setup slack is
+negative (seen once with the bar set to 100 ps). The margin is small
+because the placement's buffering of ``scan_en`` is a chain rather than a
+balanced tree. In layout-6 it was about 40 BUFx5 RVT buffers of 150 ps each
+(5.8 ns from the port to the last scan enable), and the netlist of run
+layout-10 still has up to 39 buffers, most of them BUFx5 RVT, between the
+port and a scan enable. The script runs in ``scripts/signoff.sh``.
 
 ``set_max_delay -ignore_clock_latency`` one period and
 ``set_false_path -hold`` from ``rst_n``: the port is asynchronous to ``clk``
@@ -262,7 +271,7 @@ Clock
 port to every register and macro clock pin at SS with extracted parasitics,
 must stay within 350 ps, and skew within 80 ps. The floor, with ideally
 repeated wire from the port to the farthest register, is about 300 ps
-(``runs/cts-6.rst``), so there is little room for a tree that pads its
+(run cts-6), so there is little room for a tree that pads its
 branches.
 
 The tree is built by ``flow/scripts/clock_top.tcl`` rather than by the tree
@@ -287,19 +296,48 @@ port last (408.9 ps and 92.8 ps of skew in layout-6). The structure:
   corner, where sign-off holds clock-pin slew to 60 ps). No cell is added.
 
 Chosen by arrival alone, the balance gave early branches weak drives, and
-232 clock pins slewed past 60 ps at the typical corner (worst 70.8 ps;
-``runs/layout-8.rst``, the likely cause of layout-8's failed ``clocks``
+232 clock pins slewed past 60 ps at the typical corner (worst 70.8 ps,
+recorded with run layout-8 as the likely cause of its failed ``clocks``
 check). With the bound, and gates split from 25 registers on (a gate of
 32 registers over 37.7 um slewed to 63 ps even as ICGx5 SLVT), the tree of
-layout-10 has none over 60 ps (worst 50.0 ps), with 45.4 ps of skew at SS
-at the tree against 50.7 ps before (``runs/layout-10.rst``). That is the
+run layout-10 had none over 60 ps (worst 50.0 ps), with 45.4 ps of skew at
+SS at the tree stage against 50.7 ps before. That is the
 reason for the RVT and LVT roots: a slower Vt delays an early branch
 without the slew of a weaker drive.
 
 At the tree on layout-6's placement this gave registers at 281.6 to
 332.3 ps (skew 50.7 ps, mean 312.6 ps) and macro clock pins within 9 ps of
-their read registers (``runs/cts-7.rst``). The clock gates start as LVT and
+their read registers (run cts-7). The clock gates start as LVT and
 the buffers as SLVT; the balance moves some of each to other Vts.
+
+On the final database of run layout-10 (tree of commit 546d3d3), with
+extracted parasitics, ``scripts/clock_report.tcl`` gave these register
+arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Macro clock pins to their read registers
+   * - SS
+     - 274.5 to 336.1
+     - 308.4
+     - 61.5
+     - within 16.4 ps (bank 3, early)
+   * - FF
+     - 195.3 to 248.5
+     - 219.9
+     - 53.2
+     - within 12.8 ps (bank 0, early)
+
+The insertion delay at SS is 13.9 ps inside the specification's 350 ps.
+The skew is 16.1 ps over the 45.4 ps that the tree stage estimated with
+placement parasitics and 18.5 ps inside the specification's 80 ps. Sign-off's ``clocks`` check
+passed, with no register clock pin over 60 ps at the typical corner (worst
+50.8 ps).
 
 Power
 -----
@@ -309,11 +347,24 @@ stack to M8, and M8 and M9 straps with block pins on M9. A macro grid on M5
 joins each bank's M4 rails. The static drop must stay within 3% per rail,
 counting 4 mW for each bank and 2 mW for each register file.
 
+In run layout-10 the block drew 138.83 mW on the workload at the typical
+corner. The macros' share, 50.95 mW, is an estimate, since it is what
+their typical-only views give plus the 4 and 2 mW above. At that power, with
+each net fed as an ideal supply over its ten M9 pin straps, the static
+drop was 2.02% on ``VDD`` (14.1 mV of 0.7 V) and 1.34% on ``VSS``
+(9.37 mV), both worst at register file 1 on the west edge.
+
 Vt mix
 ------
 
 SLVT must stay at or below 35% of cells and RVT at or above 30%, counted
 over logic cells without taps and fill. Registers, hold and delay buffers
 and non-critical control are RVT, the datapath LVT, and SLVT is used in the
-clock tree and where a path fails without it. Registers alone are about
-28% of cells, so the RVT floor depends on the hold buffers staying RVT.
+clock tree and where a path fails without it. We expected registers alone
+to be about 28% of cells, so the RVT floor was to depend on the hold
+buffers staying RVT.
+
+On the final database of run layout-10, after the ECO's Vt swaps, SLVT was
+713 cells (0.4%), LVT 22,174 (13.2%) and RVT 145,325 (86.4%) of 168,212
+logic cells. The 20,869 registers came to 12.4% of those cells, well under
+the 28% planned.

@@ -7,9 +7,9 @@ one user's channel arrives as a pair: an update vector x, so that the Gram
 matrix becomes A + x x^H, followed by a downdate vector y, so that it becomes
 A - y y^H. The block applies both to the subband's factor L in place and then
 sends the new factor to the weight engine. Ports, packets and registers are
-in :doc:`interface`. This page covers the arithmetic, the units, the memories
-and the schedule, and it is the reference for the bit-exact model in
-``model/``.
+in *Brehat-CFU interface*. This page covers the arithmetic, the units, the
+memories and the schedule, and it is the reference for the bit-exact model
+in ``model/``.
 
 Units
 -----
@@ -48,6 +48,9 @@ Units
    * - vector store
      - ``cfu_vector_store``
      - two ``fakeregfile_128x64`` register files, even and odd words
+   * - feedback lines (3)
+     - ``cfu_feedback``
+     - each lane's output v_i back to its own input and to the head
    * - egress
      - ``cfu_egress``
      - response queues, side port arbitration with factor loads, factor
@@ -57,8 +60,10 @@ Units
      - ID, VALID, counters, STICKY and SCRATCH
 
 ``LANES`` is 3. The core derives it from the frame of ``cfu_schedule_pkg``
-(``FRAME_CYCLES / SLOT_CYCLES``), and the count was fixed by the area count
-of the first synthesis (see :doc:`plan`).
+(``FRAME_CYCLES / SLOT_CYCLES``). The count is set by the rate: a
+modification has 120 lane entries, so three lanes give one modification every
+42 cycles, while two would give at least 60 (*Brehat-CFU implementation
+plan*, Size).
 
 Number formats
 --------------
@@ -312,8 +317,11 @@ slots, and the slots that begin at counts 0, 42 and 84 belong to lanes 0, 1
 and 2. A pair is taken at a slot boundary. Its update runs in that slot and
 its downdate in the next, each with all its columns on its slot's lane, so
 the downdate follows its update by 42 cycles and a new pair can start every
-second slot. While no modification is in flight the frame counter waits at
-0, so an uncontended pair starts at once.
+second slot. The frame counter stops at 0 once the sequencer's history
+holds no record of a pair, which happens 20 slots (``HISTORY_DEPTH``) after
+the slot of the last downdate or dropped pair, about two slots after that
+pair's completion. A pair that arrives while the counter waits starts at
+once, and one that arrives while it runs waits for the next slot boundary.
 
 The sequencer decodes the column table in three registered stages, so the
 first cycle s0 of a modification is the third cycle after its slot boundary.
@@ -415,12 +423,17 @@ A user-major refresh runs at 42 cycles per modification, one slot each. The
 latency of an uncontended pair, from the handshake of its last ingress beat
 to the handshake of the last beat of its factor, is the ingress delay, three
 cycles from the slot boundary to s0, 42 cycles to the downdate, c_15, 40 + e
-cycles to write the last column, and the egress readout. ``model/cycles.py``
-gives both figures for the table as built, and the testbench measures them:
-the rate over a full refresh of 1,024 modifications, leaving out the first
-64 pairs, which fill the pipeline, and the latency on a pair sent alone.
-Note that the rate sits exactly on 42 cycles, one modification a slot, with
-no margin.
+cycles to write the last column, and the egress readout. The requirement is
+at most 42 cycles a modification and at most 900 cycles of latency
+(*Brehat-CFU interface*, Rate).
+
+``model/cycles.py`` gives both figures for the table as built, 42 cycles a
+modification and a latency of 840 cycles. The testbench measures the rate
+over a full refresh of 1,024 modifications, leaving out the first 64 pairs,
+which fill the pipeline, and the latency on a pair sent alone. Its workload
+and latency runs at commit 3301af2 measured 42.0 and 845 cycles, and the RTL
+has not changed since. Note that the rate sits exactly on 42 cycles, one
+modification a slot, with no margin.
 
 Clocks, reset and test
 ----------------------

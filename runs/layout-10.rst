@@ -256,7 +256,10 @@ Port timing from the views (``python3 scripts/port_timing.py --latency
 -96.6, hold 157.8 / 146.3, margin 296.9 / 325.2; ``s_axis_tready`` clock
 to output 480.7 / 301.4, margin 364.7 / 544.0; ``m_axis_t*`` clock to
 output 710.9 / 422.6, margin 40.5 / 328.8; ``m_axis_tready`` setup 51.7 /
-8.4.
+8.4. The FF margins there take the SS latency of 308.4 ps. With the FF
+mean of 219.9 ps (``--latency 219.9``) they are 413.7 (``s_axis_t*``),
+455.5 (``s_axis_tready``) and 240.3 (``m_axis_t*``), the figures the
+integration notes give.
 
 Stage times (seconds)
 ---------------------
