@@ -37,7 +37,7 @@ First review
        a column; a fixed column table.
      - workload run (FIGURE modification_cycles); ``model/cycles.py``
    * - 3
-     - A 6 dB fade (|y_k| / L_kk = 0.9) broke the hyperbolic convergence
+     - A 6 dB fade (``|y_k| / L_kk`` = 0.9) broke the hyperbolic convergence
        limit of 0.807 in 78% of cases.
      - serious
      - Range extension by m ln 2, m from 0 to 3, ahead of the hyperbolic
