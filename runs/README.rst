@@ -296,7 +296,7 @@ the sign-off run's KLayout deck.
      - 0
      - 0 violations in detailed route; sign-off's drc check passed
      - 168,212
-     - not recorded
+     - 22,332.2 (sign-off, standard cells)
      - ``layout-10.rst``
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-10),

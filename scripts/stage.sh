@@ -40,6 +40,12 @@ if [[ -f $output && -f $stamps/$name && $(cat "$stamps/$name") == "$digest" ]]; 
   exit 0
 fi
 
+# STAGE_CHECK=1 reports a stage that would run, and runs nothing
+if [[ ${STAGE_CHECK:-0} == 1 ]]; then
+  echo "stage $name: would run"
+  exit 0
+fi
+
 # STAGE_ADOPT=1 takes an output that was built from these inputs by hand,
 # in another folder say, and writes its stamp without running the stage.
 if [[ ${STAGE_ADOPT:-0} == 1 ]]; then
