@@ -73,6 +73,7 @@ unit-tests:
 	tests/unit/run.sh
 	tests/core/run.sh
 	tests/shell/run.sh
+	tb/run.sh design.json +test=latency_runout +runout=1
 
 # No control output unknown after reset, in a four-state simulation
 four-state:

@@ -319,9 +319,12 @@ its downdate in the next, each with all its columns on its slot's lane, so
 the downdate follows its update by 42 cycles and a new pair can start every
 second slot. The frame counter stops at 0 once the sequencer's history
 holds no record of a pair, which happens 20 slots (``HISTORY_DEPTH``) after
-the slot of the last downdate or dropped pair, about two slots after that
-pair's completion. A pair that arrives while the counter waits starts at
-once, and one that arrives while it runs waits for the next slot boundary.
+the slot of the last downdate or dropped pair. For a pair alone that is 28
+cycles after the last beat of its factor has been taken. A pair that
+arrives while the counter waits starts at once, and one that arrives while
+it runs waits for the next slot boundary, so a pair sent in the first
+cycle after an earlier pair's factor takes up to 28 cycles longer than one
+sent alone (873 cycles against 845 in the testbench's run-out case).
 
 The sequencer decodes the column table in three registered stages, so the
 first cycle s0 of a modification is the third cycle after its slot boundary.

@@ -26,6 +26,7 @@ ATTEMPTS = 100
 FADE_RATIO = 0.9
 LIMIT_CASES = [(column, excess) for column in (2, 9, 15) for excess in (-1, 0, 1)]
 CIRCULAR_GAIN = 1.6467602579
+RUNOUT_OFFSETS = range(168)
 
 
 # Channel snapshots
@@ -636,9 +637,25 @@ def case_random():
     return case
 
 
+def case_latency_runout():
+    case = Case("latency_runout", 14)
+    for trial, offset in enumerate(RUNOUT_OFFSETS):
+        if trial > 0:
+            case.barrier()
+            case.reset(4)
+        case.load(9)
+        case.load(10)
+        case.barrier(16)
+        case.revision(9, 3)
+        case.barrier(offset)
+        case.revision(10, 3)
+    require(case.codes("pair") == [model.FACTOR] * 2 * len(RUNOUT_OFFSETS), "run-out pairs")
+    return case
+
+
 CASES = [case_workload, case_latency, case_same_subband, case_refresh64,
          case_fade, case_saturation, case_wrap, case_config, case_inflight,
-         case_reset_ingress, case_reset_egress, case_random]
+         case_reset_ingress, case_reset_egress, case_random, case_latency_runout]
 
 
 def main():

@@ -15,6 +15,7 @@ module brehat_cfu_tb;
   localparam int WARMUP_FACTORS = 64;
   localparam int MODIFICATION_BOUND = 42;
   localparam int LATENCY_BOUND = 900;
+  localparam int RUNOUT_SPAN = 168;
   localparam int LOAD_HOLD_BOUND = 200;
   localparam int LOAD_HOLD_FROM_BEAT = 5;
   localparam int ERROR_LIMIT = 20;
@@ -80,6 +81,7 @@ module brehat_cfu_tb;
   int    stall_from;
   int    stall_cycles;
   int    latency_mode;
+  int    runout_mode;
   int    stall_kind;
 
   // Case contents
@@ -129,6 +131,9 @@ module brehat_cfu_tb;
   logic [3:0] ingress_type;
   int         pairs_since_reset;
   longint     pair_ingress_cycle [STIMULUS_DEPTH];
+  longint     pair_offer_cycle [STIMULUS_DEPTH];
+  bit         header_offered;
+  longint     header_offer_cycle;
   int         load_hold;
   int         load_hold_max;
 
@@ -148,6 +153,13 @@ module brehat_cfu_tb;
   longint factor_last_cycle;
   int     latency_count;
   longint latency_max;
+  longint runout_origin;
+  longint runout_first_latency;
+  int     runout_trials;
+  longint runout_max;
+  longint runout_max_offset;
+  longint runout_min;
+  bit     runout_covered [RUNOUT_SPAN];
 
   // Next drive values
   logic         next_rst_n;
@@ -202,6 +214,7 @@ module brehat_cfu_tb;
     stall_from = 0;
     stall_cycles = 0;
     latency_mode = 0;
+    runout_mode = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("stall=%s", stall_mode));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -212,6 +225,7 @@ module brehat_cfu_tb;
     void'($value$plusargs("stall_from=%d", stall_from));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
     void'($value$plusargs("latency=%d", latency_mode));
+    void'($value$plusargs("runout=%d", runout_mode));
 
     if (test_name == "")
       fail("no +test=NAME given");
@@ -355,6 +369,8 @@ module brehat_cfu_tb;
     ingress_beat = 0;
     ingress_type = '0;
     pairs_since_reset = 0;
+    header_offered = 1'b0;
+    header_offer_cycle = 0;
     load_hold = 0;
     load_hold_max = 0;
     pointer[PAIR_CLASS] = 0;
@@ -371,6 +387,14 @@ module brehat_cfu_tb;
     factor_last_cycle = 0;
     latency_count = 0;
     latency_max = 0;
+    runout_origin = 0;
+    runout_first_latency = 0;
+    runout_trials = 0;
+    runout_max = 0;
+    runout_max_offset = 0;
+    runout_min = 0;
+    for (int i = 0; i < RUNOUT_SPAN; i++)
+      runout_covered[i] = 1'b0;
     next_rst_n = 1'b0;
     next_tvalid = 1'b0;
     next_tdata = '0;
@@ -405,6 +429,7 @@ module brehat_cfu_tb;
     if (ingress_beat == 0) begin
       ingress_type = s_axis_tdata[3:0];
       load_hold = 0;
+      header_offered = 1'b0;
     end
     ingress_beat++;
     if (s_axis_tlast) begin
@@ -419,6 +444,7 @@ module brehat_cfu_tb;
       end
       if (ingress_type == 4'd1 && ingress_beat == PAIR_BEATS) begin
         pair_ingress_cycle[pairs_since_reset] = cycle;
+        pair_offer_cycle[pairs_since_reset] = header_offer_cycle;
         pairs_since_reset++;
       end
       ingress_beat = 0;
@@ -492,18 +518,53 @@ module brehat_cfu_tb;
       if (factor_count == WARMUP_FACTORS)
         factor_warm_cycle = cycle;
     end
-    if (latency_mode != 0) begin
-      if (pair_responses_since_reset >= pairs_since_reset) begin
-        fail("pair response with no pair sent before it");
-      end else if (packet_tuser[15:13] == 3'd0) begin
+    if ((latency_mode != 0 || runout_mode != 0) && pair_responses_since_reset >= pairs_since_reset) begin
+      fail("pair response with no pair sent before it");
+    end else begin
+      if (latency_mode != 0 && packet_tuser[15:13] == 3'd0) begin
         latency = cycle - pair_ingress_cycle[pair_responses_since_reset];
         latency_count++;
         if (latency > latency_max)
           latency_max = latency;
         $display("pair %0d: latency %0d cycles", pair_responses_since_reset + 1, latency);
       end
+      if (runout_mode != 0)
+        note_runout_pair();
     end
     pair_responses_since_reset++;
+  endtask
+
+  // The first pair after a reset sets the origin, and the second is measured against it.
+  task automatic note_runout_pair();
+    int     index;
+    longint latency;
+    longint offset;
+    index = pair_responses_since_reset;
+    latency = cycle - pair_ingress_cycle[index];
+    if (packet_tuser[15:13] != 3'd0) begin
+      fail($sformatf("run-out pair %0d ended with code %0d, not FACTOR", index + 1, packet_tuser[15:13]));
+    end else if (index == 0) begin
+      runout_origin = cycle;
+      runout_first_latency = latency;
+    end else if (index == 1) begin
+      // Offset 0 is a header offered in the first cycle after the first pair's last factor beat.
+      offset = pair_offer_cycle[index] - runout_origin - 1;
+      runout_trials++;
+      $display("trial %0d: offset %0d, latency %0d cycles (first pair %0d, ingress %0d cycles)", runout_trials, offset,
+               latency, runout_first_latency, pair_ingress_cycle[index] - pair_offer_cycle[index] + 1);
+      if (offset < 0)
+        fail($sformatf("second pair offered %0d cycles before the first pair's factor ended", -offset));
+      else if (offset < RUNOUT_SPAN)
+        runout_covered[offset] = 1'b1;
+      if (runout_trials == 1 || latency < runout_min)
+        runout_min = latency;
+      if (latency > runout_max) begin
+        runout_max = latency;
+        runout_max_offset = offset;
+      end
+    end else begin
+      fail("more than two pairs between resets in a run-out case");
+    end
   endtask
 
   // The k-th reset item matches the k-th marker of each expected file.
@@ -528,6 +589,7 @@ module brehat_cfu_tb;
     egress_in_packet = 1'b0;
     packet_beat = 0;
     ingress_beat = 0;
+    header_offered = 1'b0;
     load_hold = 0;
     packets_since_reset = 0;
     pairs_since_reset = 0;
@@ -711,6 +773,24 @@ module brehat_cfu_tb;
           fail($sformatf("pair latency %0d cycles, the bound is %0d", latency_max, LATENCY_BOUND));
       end
     end
+    if (runout_mode != 0) begin
+      if (runout_trials == 0) begin
+        fail("no run-out trial to measure the latency on");
+      end else begin
+        $display("FIGURE latency_runout_cycles %0d", runout_max);
+        $display("run-out latency %0d to %0d cycles over %0d trials, largest at offset %0d", runout_min, runout_max,
+                 runout_trials, runout_max_offset);
+        if (runout_max > LATENCY_BOUND)
+          fail($sformatf("run-out pair latency %0d cycles at offset %0d, the bound is %0d", runout_max, runout_max_offset,
+                         LATENCY_BOUND));
+      end
+      for (int offset = 0; offset < RUNOUT_SPAN; offset++) begin
+        if (!runout_covered[offset]) begin
+          fail($sformatf("no run-out trial at offset %0d, the sweep must cover 0 to %0d", offset, RUNOUT_SPAN - 1));
+          break;
+        end
+      end
+    end
   endtask
 
   task automatic finish_run();
@@ -807,6 +887,10 @@ module brehat_cfu_tb;
       check_ports();
       if (judging && ingress_beat >= LOAD_HOLD_FROM_BEAT && ingress_type == 4'd2 && s_axis_tvalid && !s_axis_tready)
         load_hold++;
+      if (judging && s_axis_tvalid && ingress_beat == 0 && !header_offered) begin
+        header_offered = 1'b1;
+        header_offer_cycle = cycle;
+      end
       if (ingress_taken)
         note_ingress_beat();
       if (egress_taken)

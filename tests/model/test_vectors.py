@@ -91,7 +91,7 @@ class Files(unittest.TestCase):
             match, mismatch, errors = filecmp.cmpfiles(folder, vectors.CASES_PATH,
                                                        names, shallow=False)
             self.assertEqual(mismatch + errors, [])
-            self.assertEqual(len(match), 36)
+            self.assertEqual(len(match), 39)
 
     def test_sizes(self):
         total = 0
