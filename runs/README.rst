@@ -298,6 +298,30 @@ the sign-off run's KLayout deck.
      - 168,212
      - 22,332.2 (sign-off, standard cells)
      - ``layout-10.rst``
+   * - layout-10-release
+     - 31c2c66 (a first run at 3c0c1ec, before the testbench's run-out
+       case, ended the same way)
+     - ``signoff run --release`` on layout-10's build, its checkout brought
+       to the release commit with all 7 stages kept: ``SIGNOFF PASS`` (28
+       checks, ``record`` among them)
+     - +11.3 (sign-off)
+     - +4.6 (sign-off)
+     - 0
+     - sign-off's drc check passed
+     - 168,212
+     - 22,332.2
+     - ``layout-10-release.txt``
+   * - release-1
+     - 31c2c66
+     - ``make signoff`` from a fresh checkout with an empty build folder,
+       then ``signoff run --release``: started, not finished
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - none yet
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-10),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).

@@ -1,0 +1,127 @@
+Brehat-CFU release 1.0
+======================
+
+Release 1.0 hands the ``brehat_cfu`` hard block to chip integration: the
+routed block of run layout-10, its views, and the repository that rebuilds
+them.
+
+What was built
+--------------
+
+The release is built from commit 31c2c66. Its routed database comes from
+run layout-10, one ``make signoff`` from a fresh checkout with an empty build
+folder. That run made placement at commit 7eb3063, the clock tree and global
+route at commit 546d3d3, and the detailed route and the later stages at
+commit bad915a, in the same checkout and build folder. Each layout stage
+keeps a digest of the content of its inputs and its command
+(``scripts/stage.sh``). With that checkout brought to the release commit,
+``scripts/stage_status.sh`` finds all 7 stages kept, so ``make signoff`` at
+the release commit builds the same database and views. The commits after
+bad915a change records, documents, the testbench and its cases, and the
+stage-status script. The RTL is that of commit 3301af2, frozen with
+``LANES`` = 3. The run is recorded in ``runs/layout-10.rst``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - layout-10
+     - ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``
+     - bad915a (stages as above)
+     - ``SIGNOFF PASS brehat_cfu: 27 passed``, and every project script of
+       ``scripts/signoff.sh`` passed
+   * - layout-10-release
+     - ``signoff run signoff/brehat_cfu.toml --release --out
+       build/signoff-release -j 8`` on the build of layout-10
+     - 31c2c66
+     - ``SIGNOFF PASS brehat_cfu: 28 passed`` (the 27 of layout-10 and
+       ``record``, against ``runs/signoff.csv``); ``lock`` not applicable,
+       see below
+   * - release-1
+     - ``make signoff``, then ``signoff run signoff/brehat_cfu.toml
+       --release``, in a fresh checkout with an empty build folder
+     - 31c2c66
+     - started, not finished
+
+A first release run on the same build at commit 3c0c1ec, before the
+testbench gained its run-out case, ended the same way. The release runs were
+made in a checkout with no locked limits beside it, so ``lock`` had nothing
+to compare there; ``signoff lock`` in the project's checkout at 31c2c66
+passed (``LOCK PASS``). The excerpts are ``runs/layout-10-signoff.txt`` and
+``runs/layout-10-release.txt``. The figures against each target are in the
+README, and the integration notes give the clock latency, the port timing
+and the power that the chip team needs.
+
+Views
+-----
+
+``make views`` wrote these from the final database of layout-10, and
+``scripts/check_views.py`` read each back (``VIEWS PASS: 14 ports, 441
+bits``). The digests are the first 16 hex digits of SHA-256. The GDS and the
+SPEF carry the time they were written, so a rebuild gives other digests for
+those two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - SHA-256
+   * - ``brehat_cfu.gds``
+     - layout, the macros as their LEF abstracts
+     - a8787076c999627b
+   * - ``brehat_cfu.lef``
+     - abstract: signal pins on their edges, supply pins on M9, obstructions
+       on M1 to M7
+     - d226e3e028691f53
+   * - ``brehat_cfu_ss.lib``
+     - timing model at SS, written with the SS corner alone
+     - b0d7e84d70e292c1
+   * - ``brehat_cfu_ff.lib``
+     - timing model at FF, written with the FF corner alone
+     - b5e1d5e3d8b5c84b
+   * - ``brehat_cfu.v``
+     - final netlist
+     - 51cf99d244efbe1c
+   * - ``brehat_cfu.spef``
+     - extracted parasitics
+     - 6b78cb9939e70384
+   * - ``brehat_cfu.func.sdc``
+     - constraints of the functional mode as timed
+     - 09e6e0d6d0e5b873
+   * - ``brehat_cfu.shift.sdc``
+     - constraints of the scan shift mode as timed
+     - ff3aa5ad706f7e80
+
+Open items
+----------
+
+* Release run. Run release-1, the release run from an empty build folder at
+  the release commit, has not finished, and its two verdicts are not
+  recorded.
+* Cell count. The block has 155,852 cells by sign-off's count against the
+  requirements' estimate of about 52,000. Sign-off's size check passes
+  against the planned size corrected at the first synthesis (320,000 at
+  most). The row stays in ``signoff/pending``.
+* The run-out case of the testbench (873 cycles for a pair sent right
+  after an earlier pair's factor) runs on the RTL in ``make unit-tests``
+  only. Sign-off's bench and gate-level runs leave it out, as it is about
+  seven times as long as the workload.
+* ``scan_en`` is buffered as a chain of up to 39 buffers, not a tree. Its
+  paths keep +95.8 ps of setup slack at the shift period.
+* Detailed routing holds about 46 GB at any thread count. On the 47 GB build
+  machine it needs the swap file of ``scripts/route_memory.sh``, and it took
+  3 h 21 min in layout-10.
+* The ECO's rerouting round stops in detailed routing on DRT-1231, for a
+  cause not found, and is not used.
+* The views hold no shift-mode timing model, no typical corner and no scan
+  chain order. The macros' power and leakage, and so the IR drop, rest on
+  their typical-only views and are estimates.
+* The kit has no antenna rules and no LVS deck, so sign-off checks no
+  antenna ratio and traces connectivity rather than comparing devices.

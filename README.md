@@ -10,92 +10,96 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block, run layout-10 (commit bad915a, `make layout-picture`),
-signal wires without the supply grid: the five factor banks along the north
-edge, the two register files on the west edge, egress pins on the north
-edge, ingress pins on the west edge, scan pins on the south edge and the
-clock at the southwest corner.*
+*The routed block of run layout-10 (`make layout-picture`), signal wires
+without the supply grid: the five factor banks along the north edge, the two
+register files on the west edge, egress pins on the north edge, ingress pins
+on the west edge, scan pins on the south edge and the clock at the southwest
+corner.*
 
-## Status
+## Release 1.0
 
-Run layout-10 ends in `SIGNOFF PASS` with every project script passing;
-the release run is still to be made. The RTL is frozen at commit 3301af2 with
-`LANES` = 3 (see `doc/plan.rst`).
+Release 1.0 is built from commit 31c2c66 (`doc/release-1.0.rst`). Its
+routed database comes from run layout-10 (`runs/layout-10.rst`), a
+`make signoff` from a fresh checkout with an empty build folder. At the
+release commit every layout stage of that build keeps its stamp
+(`scripts/stage_status.sh`: 7 of 7 stages kept), so the release commit
+builds the same database. Run layout-10 ended in `SIGNOFF PASS` (27 checks)
+with every project script passing, and `signoff run --release` on its build
+at the release commit (run layout-10-release) ended in `SIGNOFF PASS`
+(28 checks, the record of `runs/signoff.csv` among them; `runs/layout-10-release.txt`).
+The RTL is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
 
-* Run layout-6 (`runs/layout-6.rst`), one `make signoff NUM_CORES=12
-  SIGNOFF_ARGS=--record` of commit 833c9a1 from a fresh checkout with an
-  empty build folder, ended `SIGNOFF PASS` in both modes, and every
-  project script passed except the clock report: the tree builder's tree
-  had 408.9 ps of insertion and 92.8 ps of skew (`runs/cts-6.rst`).
-* Commit e3f8a2a replaced the builder with a tree built by script
-  (`flow/scripts/clock_top.tcl`, `runs/cts-7.rst`). Run layout-8
-  (`runs/layout-8.rst`), `make signoff` of commit e2204b9 from a fresh
-  checkout, passed every project script, the clock report among them
-  (344.3 ps insertion, 68.5 ps skew at SS, extracted), and ended
-  `SIGNOFF FAIL` on `clocks`, which holds clock-pin slew at the typical
-  corner to 60 ps on ASAP7. At the same tree, rebuilt in run layout-9, 232
-  clock pins were over it
-  (worst 70.8 ps): the tree script's branch balance gave early branches
-  weak drives. Which item of `clocks` failed was not read from that run.
-* Commit 546d3d3 bounds the slew in the balance and splits clock gates of
-  more than 24 registers. At the tree of run layout-10
-  (`runs/layout-10.rst`, placement parasitics) no clock pin is over 60 ps
-  at the typical corner (worst 50.0 ps), and the registers on port paths
-  sit within 4.5 ps of the mean arrival. The same run, resumed at
-  detailed route in its own checkout at commit bad915a (no stage input
-  changed), routed with no violation and ended `SIGNOFF PASS` (27 checks). Every project script passed: the
-  clock report at SS, extracted, reads 274.5 to 336.1 ps (mean 308.4 ps,
-  skew 61.5 ps), macro clock pins within 16.4 ps of their read registers.
+The release run proper, `make signoff` and then `signoff run --release` in a
+fresh checkout of commit 31c2c66 with an empty build folder (run release-1),
+has been started and has not finished. It takes about nine hours on the
+build machine, three and a half of them in detailed routing, and its
+verdicts are not recorded yet. Until they are, the block's sign-off rests
+on layout-10 and layout-10-release.
 
-Still open: the release run (`signoff run --release` from a fresh
-checkout), the release note and the hand-off notes brought to layout-10,
-and the cell count, 155,852 against the specification's about 52,000
-(sign-off's size check passes against the locked, corrected planned size).
+## Targets
 
-Each figure names the run that made it; sign-off figures are from
-`signoff run`, the others from the project's own scripts. Detailed
-routing needs about 49 GB (48.9 GB peak; `scripts/route_memory.sh` adds
-swap where memory and swap fall short).
+Measured on the database of run layout-10 by `signoff run` (sign-off) or by
+the project's scripts in `scripts/signoff.sh`; sign-off figures are those of
+`runs/layout-10-signoff.txt` and `runs/signoff.csv`.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained rate | at most 42 cycles a modification | 42.0 | bench workload, 3301af2 | met, no margin |
-| Pair latency, uncontended | at most 900 cycles | 845 | bench latency, 3301af2 | met |
-| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.3 ps in func, after the Vt ECO (-2.9 ps before it, by the ECO's own timing); layout-6: +11.2 ps | layout-10, sign-off (`runs/layout-10-signoff.txt`) | met |
-| Hold at FF, extracted | no violation | +4.6 ps in func and shift; layout-6: +6.7 ps | layout-10, sign-off | met |
-| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted (scripted tree, layout-10; 344.3 ps in layout-8); builder's tree 408.9 ps (layout-6) | layout-10 (`scripts/clock_report.tcl`; sign-off's `clocks` check passed) | met |
-| Skew | at most 80 ps | 61.5 ps at SS, extracted (layout-10; 68.5 ps in layout-8); builder's tree 92.8 ps (layout-6) | layout-10 | met |
-| Macro clock pins | within 40 ps of their read registers | all nine within 16.4 ps at SS, 12.8 ps at FF | layout-10 | met |
-| SLVT share | at most 35% | 0.4% (713 of 168,212 logic cells, taps and fill aside); layout-4, the first timing closure: 2,409 | layout-10 (`scripts/vt_leakage.tcl`) | met |
-| RVT share | at least 30% | 86.4% (145,325); LVT 13.2% (22,174); layout-4: 148,161 and 22,702 | layout-10 | met |
-| Typical-corner leakage | recorded | 0.9608 mW: cells 0.0585 mW, macros 0.9023 mW (typical-only views, an estimate); layout-4: 1.0429 mW | layout-10 | recorded |
-| Utilization | 54% at the floorplan | 53.42% by the floorplan estimate, 53.37% placed (layout-4); 56.02% routed with taps, tree and repair, in the frozen outline | layout-6 (`scripts/check_floorplan.tcl`) | met |
-| Outline | height 1.2 x width, frozen at RTL freeze | core 214.218 x 257.040 um (aspect 1.1999), die 218.538 x 261.360 um (57,117.1 um2, sign-off's goal) | layout-6 | met |
-| Pin sides | clock and reset southwest, ingress west, egress north, scan south | as specified | layout-6 (`scripts/check_floorplan.tcl`) | met |
-| Signal layers | M2 to M7, M8 and M9 power | detailed route on M2 to M7 without a violation, grid to M9 | layout-6 | met |
-| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.34%, fed over the M9 pins, macros at 4 and 2 mW, 155.3 mW in all on the workload | layout-6, sign-off | met |
-| Slew | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst 0.3145 ns against 0.32 ns; layout-4: 1 pin over | layout-6, sign-off | met |
-| Full scan | 16 chains, every register | 16 chains, 20,869 flops; shift simulation passes on the final netlist; paths from `scan_en` +16.6 ps at the 10 ns shift period | layout-6 (`scripts/scan_shift.sh`, `scripts/scan_enable_timing.tcl`) | met |
-| Cell count | about 52,000 | 155,852 by sign-off's count (buffers and ties aside), 162,142 synthesized, 173,272 logic cells routed; sign-off's size check passes against the locked planned size of 320,000, which is not the specification's figure | layout-6 | missed against the specification |
-| Sign-off | `SIGNOFF PASS` and every project script | layout-10 (commit 546d3d3, resumed at bad915a): `SIGNOFF PASS` (27 checks, `clocks` among them) and every project script passes (`runs/layout-10-signoff.txt`); layout-8: `SIGNOFF FAIL` on `clocks`; layout-6: `SIGNOFF PASS`, the clock script failed | layout-10 (`make signoff` from a fresh checkout) | met |
+| Sustained rate | at most 42 cycles a modification | 42.0 | sign-off bench, workload run | met, no margin |
+| Pair latency, uncontended | at most 900 cycles | 845 for a pair alone; 873 for a pair sent right after an earlier pair's factor, while the frame counter runs out | sign-off bench, latency run; testbench run-out case (`make unit-tests`) | met |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.3 ps (func); egress outputs +19.6 ps | sign-off | met |
+| Hold at FF, extracted | no violation | +4.6 ps in func and shift | sign-off | met |
+| Scan shift at 100 MHz | no violation | setup +5,548.6 ps at SS, hold +4.6 ps at FF; paths from `scan_en` +95.8 ps setup, +51.1 ps hold (21,729 endpoints) | sign-off; `scripts/scan_enable_timing.tcl` | met |
+| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
+| Skew | at most 80 ps | 61.5 ps at SS, 53.2 ps at FF | `scripts/clock_report.tcl` | met |
+| Macro clock pins | within 40 ps of their read registers | within 16.4 ps at SS, 12.8 ps at FF | `scripts/clock_report.tcl` | met |
+| SLVT share | at most 35% | 0.4% (713 of 168,212 logic cells, taps and fill aside) | `scripts/vt_leakage.tcl` | met |
+| RVT share | at least 30% | 86.4% (145,325); LVT 13.2% (22,174) | `scripts/vt_leakage.tcl` | met |
+| Typical-corner leakage | recorded at first closure and hand-off | 0.9608 mW at hand-off (cells 0.0585 mW, macros 0.9023 mW, an estimate from typical-only views); 1.0429 mW at first closure (layout-4) | `scripts/vt_leakage.tcl` | recorded |
+| Outline | aspect 1.2, frozen at RTL freeze | die 218.538 x 261.360 um (57,117.1 um2), core aspect 1.1999 | sign-off goal; `scripts/check_floorplan.tcl` | met |
+| Utilization | 54% at the start | 53.30% after the floorplan, 54.75% routed | `scripts/check_floorplan.tcl`; sign-off | met |
+| Pin sides | clock and reset southwest, ingress west, egress north | as specified, scan pins south | `scripts/check_floorplan.tcl` | met |
+| Signal layers | M1 to M7, M8 and M9 power | signal wires on M2 to M7, none above M7; supply pins on M9 | sign-off `routing` | met |
+| Static IR drop | 3% per rail, 4 mW a bank, 2 mW a register file | VDD 2.02%, VSS 1.34%, fed over the ten M9 pin straps of each net, 138.8 mW on the workload (macro power an estimate) | sign-off | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst slew 0.3152 ns against 0.32 ns | sign-off | met |
+| Full scan | every register on a chain | 16 chains, 20,869 flops (1,304 or 1,305 a chain); shift simulation passes on the final netlist | `scripts/scan_shift.sh` | met |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged (91,676 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
+| Cell count | about 52,000, an estimate | 155,852 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
+| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS`, every script passes; with the release bars `SIGNOFF PASS` (28 checks) | layout-10; layout-10-release | met |
 
-The specification gives about 52,000 cells; the first synthesis at
-`LANES` = 3 gave about 160,000, and the locked sign-off limits carry a
-planned size corrected to that, with a ceiling of 320,000 (`doc/plan.rst`).
-The block stays three times over the specification's figure, and that is
-listed as a miss, not closed by the corrected limit. The 20,869 pipeline flops and the twenty-bit adders of
-the head and three lanes take most of it; three lanes is the smallest
-count that gives 42 cycles a modification. Detailed routing of the full
-block takes about 49 GB of memory and 86 minutes at 12 threads; global
-routing with the hold margin of 20 ps took 60 minutes (layout-6). On the slower machine of layout-10 detailed routing took 3 h 21 min
-(47.8 GB peak, up to about 7.9 GB of swap in use). See
-`doc/plan.rst` and `runs/`.
+## Closed and open
+
+Closed in release 1.0: every target above but the cell count, with the Vt
+mix met. The first timing closure was run layout-4 (commit 5f6c38d); the
+clock targets were first met together in run layout-10, with a tree built
+by script (`flow/scripts/clock_top.tcl`).
+
+Open:
+
+* The release run from an empty build folder (release-1) has not finished.
+* Cell count. The requirements give about 52,000 cells as an estimate; the
+  first synthesis at `LANES` = 3 gave about 160,000, and sign-off's size
+  check runs against a planned size corrected to that (320,000 at most). The
+  20,869 pipeline flops and the twenty-bit adders of the head and three
+  lanes take most of it, and three lanes is the smallest count that gives 42
+  cycles a modification. The row stays in `signoff/pending`.
+* `scan_en` is buffered as a chain of up to 39 buffers rather than a tree,
+  which leaves 95.8 ps of setup margin at the shift period.
+* Detailed routing holds about 46 GB whatever its thread count, on a 47 GB
+  build machine. `scripts/route_memory.sh` adds swap, and with it the
+  router took 3 h 21 min at 12 threads in layout-10, about 2.6 times its
+  74 minutes in layout-8 on the same machine. What holds the memory was not
+  found.
+* The ECO's rerouting round (hold buffers and sizing) stops in detailed
+  routing on DRT-1231 (`runs/layout-2.rst`) and is not used; the Vt round
+  sufficed. The cause was not found.
+* The views carry no shift-mode timing model, no typical corner and no scan
+  chain order (`doc/integration.rst`, What the views leave out).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, plan, integration notes, design review (reStructuredText) |
+| `doc/` | specification, interface, plan, integration notes, design review, release note (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; `cfu_schedule_pkg.sv` is generated by `model/schedule.py` |
 | `models/` | simulation models of the two macros |
 | `model/` | bit-exact reference model, column-table search, cycle model, test-case generator |
@@ -103,14 +107,15 @@ routing with the hold margin of 20 ps took 60 minutes (layout-6). On the slower 
 | `tests/` | generated test cases (`tests/cases/`) and unit-level benches |
 | `flow/` | constraints by mode, OpenROAD-flow-scripts settings and the project's Tcl hooks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
 
 ## Tools
 
 The flow needs the tools installed on the build machine: OpenROAD-flow-scripts
 with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog,
-KLayout, Python 3 with NumPy, ImageMagick for `make picture`, and the
-`signoff` command, which is the project's sign-off. Only a run that ends in `SIGNOFF PASS` is signed off.
+KLayout, Python 3 with NumPy, ImageMagick for the pictures, and the
+`signoff` command, which is the project's sign-off. Only a run that ends in
+`SIGNOFF PASS` is signed off.
 
 ## Use
 
@@ -119,11 +124,13 @@ KLayout, Python 3 with NumPy, ImageMagick for `make picture`, and the
 | `make ci` | the test command: the flow through detailed placement, the floorplan check and the early sign-off on the placed database, and beside them the sign-off of the lock, design, bench, coverage and mutants, the model checks, the unit benches and the four-state reset simulation |
 | `make model-check` | the model's unit tests, the column-table check and the cycle model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make layout` | placement when its inputs changed, then the clock tree, global route, detailed route, the ECO on the routed database (timed with the parasitics that `signoff run --only parasitics` extracts from that database, it moves slew drivers and cells on paths that miss setup to a faster Vt, which leaves every wire in place; its rerouting round, with sizing and hold buffers, is left out, see `runs/layout-2.rst`), fill cells, extraction and GDS, in `build/layout` |
+| `make layout` | placement when its inputs changed, then the clock tree, global route, detailed route, the ECO on the routed database (timed with the parasitics that `signoff run --only parasitics` extracts from that database, it moves slew drivers and cells on paths that miss setup to a faster Vt, which leaves every wire in place), fill cells, extraction and GDS, in `build/layout` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | one stage of that sequence |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty (each written in a session with its corner alone), netlist, SPEF, and the SDC of each mode as timed |
 | `make vt-leakage`, `make scan-shift` | Vt shares and typical leakage; a scan shift through every chain |
 | `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, the paths from `scan_en` at the shift period, outline, pin sides and utilization, and the views check (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
+| `signoff run signoff/brehat_cfu.toml --release --out build/signoff-release` | after `make signoff`, the release bars on the same build |
+| `scripts/stage_status.sh` | each layout stage as kept or to run, from its stamp, running none (exit 3 when one would run) |
 
 Each layout stage runs again only when the content of its inputs has changed
 (`scripts/stage.sh` keeps a digest of them in `build/stamps`), so a fresh
