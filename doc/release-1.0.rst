@@ -47,7 +47,7 @@ Sign-off
      - ``make signoff``, then ``signoff run signoff/brehat_cfu.toml
        --release``, in a fresh checkout with an empty build folder
      - 31c2c66
-     - started, not finished
+     - stopped at detailed route, no verdict yet
 
 A first release run on the same build at commit 3c0c1ec, before the
 testbench gained its run-out case, ended the same way. The release runs were
@@ -104,7 +104,9 @@ Open items
 
 * Release run. Run release-1, the release run from an empty build folder at
   the release commit, has not finished, and its two verdicts are not
-  recorded.
+  recorded. Its placement, clock tree and global route databases equal
+  layout-10's byte for byte (SHA-256); it was stopped at the start of
+  detailed routing.
 * Cell count. The block has 155,852 cells by sign-off's count against the
   requirements' estimate of about 52,000. Sign-off's size check passes
   against the planned size corrected at the first synthesis (320,000 at

@@ -314,7 +314,10 @@ the sign-off run's KLayout deck.
    * - release-1
      - 31c2c66
      - ``make signoff`` from a fresh checkout with an empty build folder,
-       then ``signoff run --release``: started, not finished
+       then ``signoff run --release``: placement (2,627 s), tree (1,902 s)
+       and global route (5,510 s) done, their databases equal to
+       layout-10's byte for byte (SHA-256); stopped at the start of
+       detailed route, which could not finish in the time left
      - not reached
      - not reached
      - not reached

@@ -31,9 +31,10 @@ The RTL is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
 
 The release run proper, `make signoff` and then `signoff run --release` in a
 fresh checkout of commit 31c2c66 with an empty build folder (run release-1),
-has been started and has not finished. It takes about nine hours on the
-build machine, three and a half of them in detailed routing, and its
-verdicts are not recorded yet. Until they are, the block's sign-off rests
+has been started and has not finished. Its placement, clock tree and
+global route databases came out equal to layout-10's byte for byte, and it
+was stopped at the start of detailed routing, which takes three and a half
+hours on the build machine. Its verdicts are not recorded yet. Until they are, the block's sign-off rests
 on layout-10 and layout-10-release.
 
 ## Targets
