@@ -18,7 +18,8 @@ keeps a digest of the content of its inputs and its command
 ``scripts/stage_status.sh`` finds all 7 stages kept, so ``make signoff`` at
 the release commit builds the same database and views. The commits after
 bad915a change records, documents, the testbench and its cases, and the
-stage-status script. The RTL is that of commit 3301af2, frozen with
+stage-status script with the check mode of ``scripts/stage.sh``, which is
+no stage input. The RTL is that of commit 3301af2, frozen with
 ``LANES`` = 3. The run is recorded in ``runs/layout-10.rst``.
 
 Sign-off
