@@ -8,7 +8,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-commands=$(for target in placed cts grt route eco final views; do
+targets=(placed cts grt route eco final views)
+commands=$(for target in "${targets[@]}"; do
   make -n --no-print-directory "$target"
 done | awk '
   /^scripts\/stage\.sh / { block = $0; open = 1 }
@@ -26,8 +27,8 @@ while IFS= read -r -d $'\x1e' command; do
   [[ $line == *"would run" ]] && running=$((running + 1))
 done < <(printf '%s' "$commands")
 
-if [[ $total -ne 7 ]]; then
-  echo "stage_status.sh: found $total stage commands, expected 7" >&2
+if [[ $total -ne ${#targets[@]} ]]; then
+  echo "stage_status.sh: found $total stage commands, expected ${#targets[@]}" >&2
   exit 1
 fi
 echo "$((total - running)) of $total stages kept"
