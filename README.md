@@ -10,7 +10,7 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block of run layout-10 (`make layout-picture`), signal wires
+*The routed block of run layout-10 (commit bad915a, `make layout-picture`), signal wires
 without the supply grid: the five factor banks along the north edge, the two
 register files on the west edge, egress pins on the north edge, ingress pins
 on the west edge, scan pins on the south edge and the clock at the southwest
@@ -39,9 +39,12 @@ on layout-10 and layout-10-release.
 
 ## Targets
 
-Measured on the database of run layout-10 by `signoff run` (sign-off) or by
-the project's scripts in `scripts/signoff.sh`; sign-off figures are those of
-`runs/layout-10-signoff.txt` and `runs/signoff.csv`.
+Measured on the database of run layout-10 (routed at commit bad915a) by
+`signoff run` (sign-off) or by the project's scripts in `scripts/signoff.sh`.
+Sign-off figures are those of `runs/layout-10-signoff.txt` and
+`runs/signoff.csv`, and the release run layout-10-release at commit 31c2c66
+gave the same (`runs/layout-10-release.txt`). The testbench figures are on
+the RTL frozen at commit 3301af2.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
