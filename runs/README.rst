@@ -313,18 +313,18 @@ the sign-off run's KLayout deck.
      - ``layout-10-release.txt``
    * - release-1
      - 31c2c66
-     - ``make signoff`` from a fresh checkout with an empty build folder,
-       then ``signoff run --release``: placement (2,627 s), tree (1,902 s)
-       and global route (5,510 s) done, their databases equal to
-       layout-10's byte for byte (SHA-256); stopped at the start of
-       detailed route, which could not finish in the time left
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - none yet
+     - ``make signoff`` from a fresh checkout with an empty build folder
+       (3 h 34 min; a first start on the earlier machine was stopped at
+       detailed route), then ``signoff run --release``: ``SIGNOFF PASS``
+       (29 checks, ``lock`` and ``record`` among them) in both, every
+       project script passing; every figure equal to layout-10's
+     - +11.3 (sign-off)
+     - +4.6 (sign-off)
+     - 0
+     - 0 violations in detailed route; sign-off's drc check passed
+     - 168,212
+     - 22,332.2
+     - ``release-1.rst``
 
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-10),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
