@@ -2,13 +2,16 @@ Brehat-CFU release 1.0
 ======================
 
 Release 1.0 hands the ``brehat_cfu`` hard block to chip integration: the
-routed block of run layout-10, its views, and the repository that rebuilds
-them.
+routed block of run release-1, the release run of commit 31c2c66 from an
+empty build folder, its views, and the repository that rebuilds them.
 
 What was built
 --------------
 
-The release is built from commit 31c2c66. Its routed database comes from
+The release is built from commit 31c2c66. Run release-1
+(``runs/release-1.rst``) ran ``make signoff`` in a fresh clone of that commit
+with an empty build folder, each stage built from its inputs, and then
+``signoff run --release`` in the same checkout. Its figures equal those of
 run layout-10, one ``make signoff`` from a fresh checkout with an empty build
 folder. That run made placement at commit 7eb3063, the clock tree and global
 route at commit 546d3d3, and the detailed route and the later stages at
@@ -16,11 +19,13 @@ commit bad915a, in the same checkout and build folder. Each layout stage
 keeps a digest of the content of its inputs and its command
 (``scripts/stage.sh``). With that checkout brought to the release commit,
 ``scripts/stage_status.sh`` finds all 7 stages kept, so ``make signoff`` at
-the release commit builds the same database and views. The commits after
+the release commit builds the same database and views, which release-1
+bore out (same slack, clock, power, DRC and Vt figures, same view digests
+but for the GDS's and SPEF's write times). The commits after
 bad915a change records, documents, the testbench and its cases, and the
 stage-status script with the check mode of ``scripts/stage.sh``, which is
 no stage input. The RTL is that of commit 3301af2, frozen with
-``LANES`` = 3. The run is recorded in ``runs/layout-10.rst``.
+``LANES`` = 3. Layout-10 is recorded in ``runs/layout-10.rst``.
 
 Sign-off
 --------
@@ -48,25 +53,31 @@ Sign-off
      - ``make signoff``, then ``signoff run signoff/brehat_cfu.toml
        --release``, in a fresh checkout with an empty build folder
      - 31c2c66
-     - stopped at detailed route, no verdict yet
+     - ``make signoff``: ``SIGNOFF PASS brehat_cfu: 29 passed`` (``lock``
+       and ``record`` among them), and every project script passed;
+       ``signoff run --release``: ``SIGNOFF PASS brehat_cfu: 29 passed``
 
-A first release run on the same build at commit 3c0c1ec, before the
-testbench gained its run-out case, ended the same way. The release runs were
-made in a checkout with no locked limits beside it, so ``lock`` had nothing
-to compare there; ``signoff lock`` in the project's checkout at 31c2c66
-passed (``LOCK PASS``). The excerpts are ``runs/layout-10-signoff.txt`` and
-``runs/layout-10-release.txt``. The figures against each target are in the
+A first release run on layout-10's build at commit 3c0c1ec, before the
+testbench gained its run-out case, ended the same way as layout-10-release.
+Layout-10 and layout-10-release ran in a checkout with no locked limits
+beside it, so ``lock`` had nothing to compare there; release-1's checkout
+had them, and ``lock`` passed in both of its runs. The excerpts are
+``runs/release-1-signoff.txt`` and ``runs/release-1-release.txt`` for the
+release run, and ``runs/layout-10-signoff.txt`` and
+``runs/layout-10-release.txt`` for the earlier two; apart from ``lock``,
+``record``, a folder name and the scripts' times, their figures are the
+same. The figures against each target are in the
 README, and the integration notes give the clock latency, the port timing
 and the power that the chip team needs.
 
 Views
 -----
 
-``make views`` wrote these from the final database of layout-10, and
+``make views`` wrote these from the final database of release-1, and
 ``scripts/check_views.py`` read each back (``VIEWS PASS: 14 ports, 441
 bits``). The digests are the first 16 hex digits of SHA-256. The GDS and the
 SPEF carry the time they were written, so a rebuild gives other digests for
-those two.
+those two; the other six equal those that layout-10's views had.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +87,7 @@ those two.
      - SHA-256
    * - ``brehat_cfu.gds``
      - layout, the macros as their LEF abstracts
-     - a8787076c999627b
+     - f80b7954eda27014
    * - ``brehat_cfu.lef``
      - abstract: signal pins on their edges, supply pins on M9, obstructions
        on M1 to M7
@@ -92,7 +103,7 @@ those two.
      - 51cf99d244efbe1c
    * - ``brehat_cfu.spef``
      - extracted parasitics
-     - 6b78cb9939e70384
+     - 850ce71ccbd1101b
    * - ``brehat_cfu.func.sdc``
      - constraints of the functional mode as timed
      - 09e6e0d6d0e5b873
@@ -103,11 +114,6 @@ those two.
 Open items
 ----------
 
-* Release run. Run release-1, the release run from an empty build folder at
-  the release commit, has not finished, and its two verdicts are not
-  recorded. Its placement, clock tree and global route databases equal
-  layout-10's byte for byte (SHA-256); it was stopped at the start of
-  detailed routing.
 * Cell count. The block has 155,852 cells by sign-off's count against the
   requirements' estimate of about 52,000. Sign-off's size check passes
   against the planned size corrected at the first synthesis (320,000 at
@@ -119,8 +125,8 @@ Open items
 * ``scan_en`` is buffered as a chain of up to 39 buffers, not a tree. Its
   paths keep +95.8 ps of setup slack at the shift period.
 * Detailed routing holds about 46 GB at any thread count. On the 47 GB build
-  machine it needs the swap file of ``scripts/route_memory.sh``, and it took
-  3 h 21 min in layout-10.
+  machine it needs the swap file of ``scripts/route_memory.sh``; it took
+  3 h 21 min in layout-10 and 1 h 6 min in release-1, on a faster machine.
 * The ECO's rerouting round stops in detailed routing on DRT-1231, for a
   cause not found, and is not used.
 * The views hold no shift-mode timing model, no typical corner and no scan

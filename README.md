@@ -10,7 +10,8 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block of run layout-10 (commit bad915a, `make layout-picture`), signal wires
+*The routed block of run release-1 (commit 31c2c66, `make layout-picture`; the
+same picture as from run layout-10's database at commit bad915a), signal wires
 without the supply grid: the five factor banks along the north edge, the two
 register files on the west edge, egress pins on the north edge, ingress pins
 on the west edge, scan pins on the south edge and the clock at the southwest
@@ -18,32 +19,28 @@ corner.*
 
 ## Release 1.0
 
-Release 1.0 is built from commit 31c2c66 (`doc/release-1.0.rst`). Its
-routed database comes from run layout-10 (`runs/layout-10.rst`), a
-`make signoff` from a fresh checkout with an empty build folder. At the
-release commit every layout stage of that build keeps its stamp
-(`scripts/stage_status.sh`: 7 of 7 stages kept), so the release commit
-builds the same database. Run layout-10 ended in `SIGNOFF PASS` (27 checks)
-with every project script passing, and `signoff run --release` on its build
-at the release commit (run layout-10-release) ended in `SIGNOFF PASS`
-(28 checks, the record of `runs/signoff.csv` among them; `runs/layout-10-release.txt`).
-The RTL is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
+Release 1.0 is built from commit 31c2c66 (`doc/release-1.0.rst`). The
+release run, run release-1 (`runs/release-1.rst`), ran `make signoff` in a
+fresh checkout of that commit with an empty build folder, then
+`signoff run signoff/brehat_cfu.toml --release` in the same checkout:
 
-The release run proper, `make signoff` and then `signoff run --release` in a
-fresh checkout of commit 31c2c66 with an empty build folder (run release-1),
-has been started and has not finished. Its placement, clock tree and
-global route databases came out equal to layout-10's byte for byte, and it
-was stopped at the start of detailed routing, which takes three and a half
-hours on the build machine. Its verdicts are not recorded yet. Until they are, the block's sign-off rests
-on layout-10 and layout-10-release.
+* `make signoff`: `SIGNOFF PASS brehat_cfu: 29 passed`, and every project
+  script of `scripts/signoff.sh` passed (`runs/release-1-signoff.txt`);
+* `signoff run --release`: `SIGNOFF PASS brehat_cfu: 29 passed` with the
+  release bars, `lock` and `record` among them (`runs/release-1-release.txt`).
+
+Every figure of release-1 equals that of run layout-10 (`runs/layout-10.rst`),
+the first full run to pass, whose stages had the same inputs; the views'
+LEF, Liberty, netlist and SDC files have the digests of layout-10's. The RTL
+is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
 
 ## Targets
 
-Measured on the database of run layout-10 (routed at commit bad915a) by
-`signoff run` (sign-off) or by the project's scripts in `scripts/signoff.sh`.
-Sign-off figures are those of `runs/layout-10-signoff.txt` and
-`runs/signoff.csv`, and the release run layout-10-release at commit 31c2c66
-gave the same (`runs/layout-10-release.txt`). The testbench figures are on
+Measured on the database of run release-1 (commit 31c2c66, the release run
+from an empty build folder) by `signoff run` (sign-off) or by the project's
+scripts in `scripts/signoff.sh`, from `runs/release-1-signoff.txt` and
+`runs/release-1-release.txt`. Run layout-10 (routed at commit bad915a, which
+wrote `runs/signoff.csv`) gave the same figures. The testbench figures are on
 the RTL frozen at commit 3301af2.
 
 | Target | Specification | Measured | Source | State |
@@ -68,7 +65,7 @@ the RTL frozen at commit 3301af2.
 | Full scan | every register on a chain | 16 chains, 20,869 flops (1,304 or 1,305 a chain); shift simulation passes on the final netlist | `scripts/scan_shift.sh` | met |
 | DRC and LVS | no class of error beyond a stock block's | 0 judged (91,676 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
 | Cell count | about 52,000, an estimate | 155,852 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
-| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS`, every script passes; with the release bars `SIGNOFF PASS` (28 checks) | layout-10; layout-10-release | met |
+| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (29 checks), every script passes; with the release bars `SIGNOFF PASS` (29 checks) | release-1 | met |
 
 ## Closed and open
 
@@ -79,7 +76,6 @@ by script (`flow/scripts/clock_top.tcl`).
 
 Open:
 
-* The release run from an empty build folder (release-1) has not finished.
 * Cell count. The requirements give about 52,000 cells as an estimate; the
   first synthesis at `LANES` = 3 gave about 160,000, and sign-off's size
   check runs against a planned size corrected to that (320,000 at most). The
@@ -91,8 +87,8 @@ Open:
 * Detailed routing holds about 46 GB whatever its thread count, on a 47 GB
   build machine. `scripts/route_memory.sh` adds swap, and with it the
   router took 3 h 21 min at 12 threads in layout-10, about 2.6 times its
-  74 minutes in layout-8 on the same machine. What holds the memory was not
-  found.
+  74 minutes in layout-8 on the same machine, and 1 h 6 min in release-1
+  on a faster one (peak 47.8 GB). What holds the memory was not found.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-2.rst`) and is not used; the Vt round
   sufficed. The cause was not found.
