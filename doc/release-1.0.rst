@@ -64,9 +64,9 @@ beside it, so ``lock`` had nothing to compare there; release-1's checkout
 had them, and ``lock`` passed in both of its runs. The excerpts are
 ``runs/release-1-signoff.txt`` and ``runs/release-1-release.txt`` for the
 release run, and ``runs/layout-10-signoff.txt`` and
-``runs/layout-10-release.txt`` for the earlier two; apart from ``lock``,
-``record``, a folder name and the scripts' times, their figures are the
-same. The figures against each target are in the
+``runs/layout-10-release.txt`` for the earlier two; apart from the
+``lock`` and ``record`` lines, a folder name and the scripts' summary,
+their figures are the same. The figures against each target are in the
 README, and the integration notes give the clock latency, the port timing
 and the power that the chip team needs.
 

@@ -119,8 +119,11 @@ layout-10's own run. The other 27 checks are those that passed there.
 The excerpts are ``release-1-signoff.txt`` (the ``make signoff`` run) and
 ``release-1-release.txt`` (the release run), both written by
 ``scripts/signoff_excerpt.py``. Set beside layout-10's excerpts, they
-differ only in ``lock`` and ``record`` (judged here, not applicable
-there), the folder named in the DRC line and the scripts' times: every
+differ only in ``lock`` (judged here, not applicable in either of
+layout-10's runs), ``record`` (judged here and in layout-10-release, not
+applicable in layout-10's ``make signoff``), the folder named in the DRC
+line, and the scripts' summary (their times and the sign-off line's count
+of checks): every
 slack, power, IR-drop, slew, DRC, LVS, clock, Vt and leakage figure is
 the same. Among them: setup +11.3 ps (func, SS), hold +4.6 ps (FF),
 insertion 336.1 ps and skew 61.5 ps at SS, 248.5 ps and 53.2 ps at FF,
