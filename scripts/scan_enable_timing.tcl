@@ -1,12 +1,14 @@
 # Paths from scan_en at the shift period, with scan_en free
-# TIMING_DB=FILE.odb [TIMING_SPEF=FILE.spef] [TIMING_REPORT=FILE] [SCAN_ENABLE_SLACK_PS=0]
-#   [SCAN_ENABLE_ARRIVAL_PS=LIMIT] openroad -exit -no_init scripts/scan_enable_timing.tcl
+# TIMING_DB=FILE.odb [TIMING_SPEF=FILE.spef] [TIMING_CORNER=SS|FF] [TIMING_REPORT=FILE]
+#   [SCAN_ENABLE_SLACK_PS=0] [SCAN_ENABLE_HOLD_SLACK_PS=0] [SCAN_ENABLE_ARRIVAL_PS=LIMIT]
+#   openroad -exit -no_init scripts/scan_enable_timing.tcl
 #
 # Both sign-off modes hold scan_en by case analysis, and the flow's own mode
 # takes its setup paths out of repair at the functional period. scan_en only
 # switches in test, with clk at the shift period, so this report times every
-# path from it there, at SS, and fails on a setup slack below
-# SCAN_ENABLE_SLACK_PS or when no such path is found. With a SPEF the
+# path from it there, at one corner (SS unless TIMING_CORNER says FF). It
+# fails on a setup slack below SCAN_ENABLE_SLACK_PS, a hold slack below
+# SCAN_ENABLE_HOLD_SLACK_PS, or when no such path is found. With a SPEF the
 # parasitics are extracted and the clock propagated; without one, as on the
 # placed database, they are estimated from the placement and the clock is
 # ideal. It also gives the arrivals at the SE pins, counted from the port,
@@ -44,13 +46,20 @@ proc ps_setting {name} {
   }
   return $value
 }
-set required [ps_setting SCAN_ENABLE_SLACK_PS]
-if {$required eq ""} {
-  set required 0.0
+set required {}
+foreach {check name} {setup SCAN_ENABLE_SLACK_PS hold SCAN_ENABLE_HOLD_SLACK_PS} {
+  set value [ps_setting $name]
+  dict set required $check [expr {$value eq "" ? 0.0 : $value}]
 }
 set arrival_limit [ps_setting SCAN_ENABLE_ARRIVAL_PS]
 
 set library_corner SS
+if {[info exists ::env(TIMING_CORNER)] && $::env(TIMING_CORNER) ne ""} {
+  set library_corner [string toupper $::env(TIMING_CORNER)]
+}
+if {$library_corner ni {SS FF}} {
+  fail "TIMING_CORNER '$library_corner' is neither SS nor FF"
+}
 source $root/scripts/corner_libraries.tcl
 
 # The clock counts as built only with a SPEF. Before the tree, its latency
@@ -199,7 +208,7 @@ set depths [dict values $se_depth]
 set mix [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
   string cat "$count $master"}] ", "]
 
-set report [list "Paths from scan_en in shift at SS, clk at $period ps, scan_en free, $parasitics" \
+set report [list "Paths from scan_en in shift at $library_corner, clk at $period ps, scan_en free, $parasitics" \
   "Database $::env(TIMING_DB)" "Endpoints reached from scan_en: $endpoints" {*}$lines \
   [format "SE pins on scan_en: %d, late arrival from the port %.1f to %.1f ps (latest at %s), earliest %.1f ps" \
     [dict size $se_depth] $late_first $latest $latest_pin $earliest] \
@@ -207,9 +216,11 @@ set report [list "Paths from scan_en in shift at SS, clk at $period ps, scan_en 
     [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] $buffers $mix $others] \
   [format "Worst slew on the tree: %.1f ps at %s" $slew_worst $slew_pin]]
 set status PASS
-if {[dict get $worst setup] < $required} {
-  set status FAIL
-  lappend report [format "setup slack %.1f ps is below %.1f ps" [dict get $worst setup] $required]
+foreach check {setup hold} {
+  if {[dict get $worst $check] < [dict get $required $check]} {
+    set status FAIL
+    lappend report [format "%s slack %.1f ps is below %.1f ps" $check [dict get $worst $check] [dict get $required $check]]
+  }
 }
 if {[llength $off_tree]} {
   set status FAIL

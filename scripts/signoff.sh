@@ -33,9 +33,9 @@ step() {
   "$@" > "$out/$name.log" 2>&1
   status=$?
   if [ $status -eq 0 ]; then
-    printf '%-12s PASS  %5d s  %s\n' "$name" $(($(date +%s) - start)) "$out/$name.log" | tee -a "$summary"
+    printf '%-14s PASS  %5d s  %s\n' "$name" $(($(date +%s) - start)) "$out/$name.log" | tee -a "$summary"
   else
-    printf '%-12s FAIL  %5d s  %s (exit %d)\n' "$name" $(($(date +%s) - start)) "$out/$name.log" $status | tee -a "$summary"
+    printf '%-14s FAIL  %5d s  %s (exit %d)\n' "$name" $(($(date +%s) - start)) "$out/$name.log" $status | tee -a "$summary"
     failed=1
   fi
 }
@@ -69,9 +69,12 @@ step clock env CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" 
 step clock-ff env CLOCK_CORNER=FF CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$layout/6_final.spef" \
   CLOCK_REPORT="$out/clock_ff.txt" openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
 
-# Paths from scan_en at the shift period, which neither sign-off mode times
+# Paths from scan_en at the shift period, which neither sign-off mode times,
+# setup and hold at both corners
 step scan-enable env TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
   TIMING_REPORT="$out/scan_enable.txt" openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_timing.tcl
+step scan-enable-ff env TIMING_CORNER=FF TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
+  TIMING_REPORT="$out/scan_enable_ff.txt" openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_timing.tcl
 
 # Outline, pin sides, macros, chains and utilization of the final database
 step outline env CHECK_LAYOUT="$layout/6_final.odb" \
@@ -91,7 +94,7 @@ if [ $command -eq 1 ]; then
   else
     failed=1
   fi
-  printf '%-12s %s  %5d s  %s (exit %d)\n' signoff $result $(($(date +%s) - start_signoff)) "${verdict:-no verdict}" $status | tee -a "$summary"
+  printf '%-14s %s  %5d s  %s (exit %d)\n' signoff $result $(($(date +%s) - start_signoff)) "${verdict:-no verdict}" $status | tee -a "$summary"
 fi
 
 if [ $failed -ne 0 ]; then

@@ -7,7 +7,8 @@ import pathlib
 import sys
 
 CHECKS = ("slack", "electrical", "ir", "power", "drc", "lvs", "routing", "size")
-SCRIPT_REPORTS = ("summary.txt", "clock.txt", "clock_ff.txt", "vt_leakage.txt", "scan_enable.txt")
+SCRIPT_REPORTS = ("summary.txt", "clock.txt", "clock_ff.txt", "vt_leakage.txt", "scan_enable.txt",
+                  "scan_enable_ff.txt")
 
 
 class ExcerptError(Exception):
@@ -137,9 +138,12 @@ def main():
         out.append("Vt shares and leakage")
         out.extend("  " + line for line in texts["vt_leakage.txt"].splitlines() if line.strip())
         out.append("")
-        out.append("Paths from scan_en at the shift period")
-        out.extend("  " + line for line in texts["scan_enable.txt"].splitlines()
-                   if line.startswith(("Endpoints", "setup", "hold", "SCAN ENABLE")))
+        for name, corner in (("scan_enable.txt", "SS"), ("scan_enable_ff.txt", "FF")):
+            if corner == "FF":
+                out.append("")
+            out.append(f"Paths from scan_en at the shift period, {corner}")
+            out.extend("  " + line for line in texts[name].splitlines()
+                       if line.startswith(("Endpoints", "setup", "hold", "SCAN ENABLE")))
     except (OSError, KeyError, ValueError, ExcerptError) as error:
         print(f"signoff_excerpt.py: {error}", file=sys.stderr)
         return 1
