@@ -467,7 +467,9 @@ budgets count from the registers' mean clock arrival, so the script takes
 that mean (``--latency``, from ``scripts/clock_report.tcl``) and gives the
 margin left with the chip's clock at the block's pin that much ahead of the
 block's registers. The script applies one latency to both corners, so we
-run it once with each corner's mean and take that corner's margins.
+run it once with each corner's mean and take that corner's margins
+(``--corner ss`` or ``--corner ff``). It fails when a margin of that corner
+is negative, or below ``--min-margin`` when one is given.
 
 Port timing of run layout-10
 ----------------------------
@@ -637,7 +639,7 @@ What was not checked
   clock-to-output that it prints (973.9 ps at SS, 527.9 ps at FF) is the
   largest entry of the tables, at their largest load, and not a figure at
   the load of the constraints.
-* ``scripts/port_timing.py`` prints a negative margin but does not fail on
-  it, and the functional models carry no arc for ``scan_en``.
+* The functional models carry no arc for ``scan_en``, so
+  ``scripts/port_timing.py`` gives it no margin.
 * That the predictor and the weight engine reset their streams with
   ``rst_n`` is a rule for the chip, and no check of the block covers it.

@@ -176,6 +176,10 @@ def main():
     parser.add_argument("--rst", action="store_true", help="print a list-table in reStructuredText")
     parser.add_argument("--latency", type=float, required=True,
                         help="mean clock arrival at the registers in ps, from scripts/clock_report.tcl")
+    parser.add_argument("--corner", choices=CORNERS, default="ss",
+                        help="corner whose margins are judged, the one that --latency belongs to (default ss)")
+    parser.add_argument("--min-margin", type=float, default=0.0,
+                        help="smallest margin that passes at that corner, in ps (default 0)")
     arguments = parser.parse_args()
 
     problems = []
@@ -186,6 +190,10 @@ def main():
         return 1
 
     table = list(rows(figures, arguments.latency))
+    # Only the margins of the latency's own corner are judged
+    judged = len(HEADING) - len(CORNERS) + CORNERS.index(arguments.corner)
+    misses = [f"{row[0]}: margin {row[judged]:.1f} ps at {arguments.corner.upper()}, under {arguments.min_margin:g} ps"
+              for row in table if row[judged] is not None and row[judged] < arguments.min_margin]
     notes = (
         "The Liberty arcs include the block's clock insertion, so each counts from the clock edge at the clk pin.",
         "Setup and hold are the largest entry of their tables. Clock-to-output is interpolated at the load of "
@@ -199,13 +207,20 @@ def main():
         print(" ".join(notes))
         print()
         print_rst(table)
+        for miss in misses:
+            print(f"port_timing.py: FAIL {miss}", file=sys.stderr)
     else:
         print("brehat_cfu port timing from brehat_cfu_ss.lib and brehat_cfu_ff.lib")
         for note in notes:
             print(note)
         print()
         print_text(table)
-    return 0
+        print()
+        for miss in misses:
+            print(f"FAIL {miss}")
+        print(f"PORT TIMING {'FAIL' if misses else 'PASS'}: margins at {arguments.corner.upper()} "
+              f"with {arguments.latency:g} ps latency, at least {arguments.min_margin:g} ps required")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
