@@ -1,5 +1,6 @@
 # Vt shares over logic cells and leakage at the typical corner (TT, 0.7 V, 25 C)
-# Usage: VT_DB=<database> [VT_REPORT=<file>] openroad -exit -no_init scripts/vt_leakage.tcl
+# Usage: VT_DB=<database> [VT_REPORT=<file>] [VT_SLVT_MAX_PCT=35] [VT_RVT_MIN_PCT=30]
+#   openroad -exit -no_init scripts/vt_leakage.tcl
 
 if {![info exists ::env(VT_DB)] || ![file exists $::env(VT_DB)]} {
   puts "VT LEAKAGE FAIL: no database (set VT_DB)"
@@ -60,13 +61,24 @@ if {$leakage <= 0.0} {
   exit 1
 }
 
+# Shares against the specification
+if {[catch {brehat_vt_misses $count} misses]} {
+  puts "VT LEAKAGE FAIL: $misses"
+  exit 1
+}
+lassign [brehat_vt_limits] slvt_max rvt_min
+
 set output [list \
   [format "database        %s" $::env(VT_DB)] \
   [format "logic cells     %d" $logic] \
-  [format "SLVT cells      %6d %5.1f %%" [dict get $count SLVT] [expr {100.0 * [dict get $count SLVT] / $logic}]] \
+  [format "SLVT cells      %6d %5.1f %% (at most %g %%)" [dict get $count SLVT] [expr {100.0 * [dict get $count SLVT] / $logic}] $slvt_max] \
   [format "LVT cells       %6d %5.1f %%" [dict get $count LVT] [expr {100.0 * [dict get $count LVT] / $logic}]] \
-  [format "RVT cells       %6d %5.1f %%" [dict get $count RVT] [expr {100.0 * [dict get $count RVT] / $logic}]] \
+  [format "RVT cells       %6d %5.1f %% (at least %g %%)" [dict get $count RVT] [expr {100.0 * [dict get $count RVT] / $logic}] $rvt_min] \
   [format "leakage at TT   %8.4f mW, of which cells %.4f mW and macros %.4f mW" $leakage [expr {$leakage - $macro_leakage}] $macro_leakage]]
+foreach miss $misses {
+  lappend output "FAIL $miss"
+}
+lappend output [expr {[llength $misses] ? "VT LEAKAGE FAIL: Vt mix missed" : "VT LEAKAGE PASS"}]
 set text [join $output \n]
 puts $text
 if {[info exists ::env(VT_REPORT)]} {
@@ -74,12 +86,4 @@ if {[info exists ::env(VT_REPORT)]} {
   puts $file $text
   close $file
 }
-
-# Shares against the specification: SLVT at most 35%, RVT at least 30%
-set slvt [expr {100.0 * [dict get $count SLVT] / $logic}]
-set rvt [expr {100.0 * [dict get $count RVT] / $logic}]
-if {$slvt > 35.0 || $rvt < 30.0} {
-  puts "VT LEAKAGE FAIL: Vt mix missed"
-  exit 1
-}
-puts "VT LEAKAGE PASS"
+exit [expr {[llength $misses] ? 1 : 0}]

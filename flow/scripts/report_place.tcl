@@ -43,7 +43,8 @@ if {[llength $check_lines]} {
 # Timing
 set timing [open $reports/place_timing.txt w]
 puts $timing "Setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), OCV 5%, macros 10%"
-puts $timing "Placement parasitics, ideal clocks, scan and clock gates in\n"
+puts $timing "Placement parasitics, ideal clocks, scan and clock gates in"
+puts $timing "Not judged at placement: hold is repaired after the clock tree, setup again at each later stage\n"
 proc slack_of {scene min_max} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]
 }
@@ -96,6 +97,10 @@ foreach inst [$block getInsts] {
   }
 }
 set logic_cells [tcl::mathop::+ {*}[dict values $vts]]
+lassign [brehat_vt_limits] slvt_max rvt_min
+foreach miss [brehat_vt_misses $vts] {
+  lappend failures "Vt mix: $miss"
+}
 set placed [open $reports/place_summary.txt w]
 puts $placed [format "core area                %10.1f um2" $core_area]
 puts $placed [format "logic cell area          %10.1f um2" [dict get $areas logic]]
@@ -104,9 +109,10 @@ puts $placed [format "macro area               %10.1f um2" [dict get $areas macr
 puts $placed [format "utilization              %10.2f %% (cells, taps and macros over the core)" \
   [expr {100.0 * ([dict get $areas logic] + [dict get $areas tap] + [dict get $areas macro]) / $core_area}]]
 puts $placed [format "logic cells              %10d" $logic_cells]
+set vt_limits [dict create SLVT [format "at most %g %%" $slvt_max] LVT "" RVT [format "at least %g %%" $rvt_min]]
 foreach vt {SLVT LVT RVT} {
-  puts $placed [format "%-24s %10d  %5.1f %%" "$vt cells" [dict get $vts $vt] \
-    [expr {100.0 * [dict get $vts $vt] / max(1, $logic_cells)}]]
+  puts $placed [string trimright [format "%-24s %10d  %5.1f %%  %s" "$vt cells" [dict get $vts $vt] \
+    [expr {100.0 * [dict get $vts $vt] / max(1, $logic_cells)}] [dict get $vt_limits $vt]]]
 }
 puts $placed [format "setup WNS / TNS (slow)   %10.1f / %.1f ps" $setup_wns $setup_tns]
 puts $placed [format "hold WNS (fast)          %10.1f ps" $hold_wns]

@@ -1,4 +1,4 @@
-# ASAP7 cell flavours, for the placement report and the leakage script
+# ASAP7 cell flavours and the Vt mix limits, for the placement report and the leakage script
 
 # Taps, fill and decap are not logic cells.
 proc brehat_is_logic_master {master} {
@@ -26,4 +26,40 @@ proc brehat_vt_counts {block} {
     }
   }
   return $counts
+}
+
+# Vt mix of the specification, in percent of logic cells: SLVT at most
+# VT_SLVT_MAX_PCT, RVT at least VT_RVT_MIN_PCT
+proc brehat_vt_limits {} {
+  set limits {}
+  foreach {name default} {VT_SLVT_MAX_PCT 35.0 VT_RVT_MIN_PCT 30.0} {
+    set value $default
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      set value $::env($name)
+    }
+    if {![string is double -strict $value] || $value < 0 || $value > 100} {
+      error "$name '$value' is not a percentage"
+    }
+    lappend limits $value
+  }
+  return $limits
+}
+
+# Each share that misses its limit, none when the mix is met
+proc brehat_vt_misses {counts} {
+  lassign [brehat_vt_limits] slvt_max rvt_min
+  set logic [tcl::mathop::+ {*}[dict values $counts]]
+  if {$logic == 0} {
+    return [list "no logic cells"]
+  }
+  set slvt [expr {100.0 * [dict get $counts SLVT] / $logic}]
+  set rvt [expr {100.0 * [dict get $counts RVT] / $logic}]
+  set misses {}
+  if {$slvt > $slvt_max} {
+    lappend misses [format "SLVT share %.2f %% is over %g %%" $slvt $slvt_max]
+  }
+  if {$rvt < $rvt_min} {
+    lappend misses [format "RVT share %.2f %% is under %g %%" $rvt $rvt_min]
+  }
+  return $misses
 }
