@@ -1,7 +1,8 @@
 # Floorplan and scan targets against the databases and the flow settings
 # Run from the project's root with openroad -exit -no_init; CHECK_RESULTS,
-# CHECK_CONFIG and CHECK_PDN name other inputs in place of the flow's own, and
-# CHECK_LAYOUT names a routed database to check in place of the placed one.
+# CHECK_CONFIG, CHECK_PDN and CHECK_LIMITS name other inputs in place of the
+# flow's own, and CHECK_LAYOUT names a routed database to check in place of
+# the placed one.
 
 set results build/flow/results/asap7/brehat_cfu/base
 if {[info exists ::env(CHECK_RESULTS)]} { set results $::env(CHECK_RESULTS) }
@@ -9,6 +10,8 @@ set config flow/config.mk
 if {[info exists ::env(CHECK_CONFIG)]} { set config $::env(CHECK_CONFIG) }
 set pdn flow/scripts/pdn.tcl
 if {[info exists ::env(CHECK_PDN)]} { set pdn $::env(CHECK_PDN) }
+set limits signoff/brehat_cfu.limits.toml
+if {[info exists ::env(CHECK_LIMITS)]} { set limits $::env(CHECK_LIMITS) }
 
 # Targets
 set target_utilization 54.0
@@ -74,6 +77,28 @@ close $file
 check {[regexp {define_pdn_grid -name core [^\n]*-pins M9} $grid]} "settings: the core grid's pins are not on M9"
 foreach layer {M8 M9} {
   check {[regexp "add_pdn_stripe -grid core -layer $layer " $grid]} "settings: no $layer straps in the grid"
+}
+
+# Die area goal of the limits
+set goals {}
+set table ""
+set file [open $limits]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*\[+\s*([\w.]+)} $line -> table]} {
+    if {$table eq "goal"} { lappend goals {} }
+  } elseif {$table eq "goal" && [regexp {^\s*(\w+)\s*=\s*"?([^"]*?)"?\s*$} $line -> key value]} {
+    lset goals end [dict replace [lindex $goals end] $key $value]
+  }
+}
+close $file
+set die_area_goal {}
+foreach goal $goals {
+  if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2"} { set die_area_goal $goal }
+}
+if {![dict exists $die_area_goal min] || ![dict exists $die_area_goal max] ||
+    ![string is double -strict [dict get $die_area_goal min]] || ![string is double -strict [dict get $die_area_goal max]]} {
+  lappend failures "limits: $limits has no die_area_um2 goal with a min and a max"
+  set die_area_goal {}
 }
 
 # Floorplan
@@ -229,6 +254,12 @@ if {$block ne "NULL"} {
     [expr {double([$core dy]) / [$core dx]}] [expr {100.0 * $used / ([um $block [$core dx]] * [um $block [$core dy]])}]]
   check {abs(double([$core dy]) / [$core dx] - $target_aspect) <= $aspect_tolerance} \
     [format "outline: core aspect %.4f, not %.2f" [expr {double([$core dy]) / [$core dx]}] $target_aspect]
+  if {[llength $die_area_goal]} {
+    set die_area [expr {[um $block [$die dx]] * [um $block [$die dy]]}]
+    check {$die_area >= [dict get $die_area_goal min] && $die_area <= [dict get $die_area_goal max]} \
+      [format "outline: die area %.1f um2, not within %s to %s um2" $die_area \
+        [dict get $die_area_goal min] [dict get $die_area_goal max]]
+  }
 
   # Supply layers
   foreach net [$block getNets] {
