@@ -70,10 +70,10 @@ step clock-ff env CLOCK_CORNER=FF CLOCK_DB="$layout/6_final.odb" CLOCK_SPEF="$la
   CLOCK_REPORT="$out/clock_ff.txt" openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
 
 # Paths from scan_en at the shift period, which neither sign-off mode times,
-# setup and hold at both corners
-step scan-enable env TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
+# setup and hold at both corners, and every SE pin within 1 ns of the port
+step scan-enable env SCAN_ENABLE_ARRIVAL_PS=1000 TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
   TIMING_REPORT="$out/scan_enable.txt" openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_timing.tcl
-step scan-enable-ff env TIMING_CORNER=FF TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
+step scan-enable-ff env TIMING_CORNER=FF SCAN_ENABLE_ARRIVAL_PS=1000 TIMING_DB="$layout/6_final.odb" TIMING_SPEF="$layout/6_final.spef" \
   TIMING_REPORT="$out/scan_enable_ff.txt" openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_timing.tcl
 
 # Outline, pin sides, macros, chains and utilization of the final database
