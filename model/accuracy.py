@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Measured error of single pairs over the input range, and the drift of the Gram diagonal over repeated pairs."""
+
+import argparse
+from multiprocessing import Pool
+
+import numpy as np
+
+import cfu_arith as arith
+import matrices
+import range_check
+
+SIZE = arith.SIZE
+LSB = 1 << 14
+FAMILIES = ("revision", "edge", "small head")
+SMALL_DIAGONAL = 0.25
+HIGH_RATIO = 0.9
+DRIFT_MARKS = (1, 10, 40, 100, 250, 500, 1000)
+
+
+# Input range
+
+def in_range(factor, x, y):
+    lower = matrices.to_array(factor)
+    xs = matrices.vector_to_array(x)
+    ys = matrices.vector_to_array(y)
+    if not all(range_check.parts_within(values) for values in (lower, xs, ys)):
+        return False
+    diagonal = np.diag(lower @ lower.conj().T).real + np.abs(xs) ** 2
+    if np.max(diagonal) >= range_check.DIAGONAL_LIMIT:
+        return False
+    return max(matrices.downdate_ratios(factor, x, y)) < range_check.RATIO_LIMIT
+
+
+# Draw families
+
+def random_phase(rng, count=None):
+    return np.exp(2j * np.pi * rng.random(count))
+
+
+def revision_case(rng):
+    matrix = matrices.gram_matrix(rng, diagonal=rng.uniform(0.1, 1.0), spread=rng.uniform(0.1, 0.9))
+    scale = rng.uniform(0.05, 0.6)
+    old = scale * matrices.complex_normal(rng, SIZE)
+    new = old + rng.uniform(0.1, 1.0) * scale * matrices.complex_normal(rng, SIZE)
+    return matrices.factor_of(matrix), arith.vector_from_array(new), arith.vector_from_array(old)
+
+
+def edge_case(rng):
+    return range_check.draw_case(rng)
+
+
+def small_head_vector(rng, large):
+    """One to three entries of 4 LSB to 0.2, each with one or two entries of size `large` below it."""
+    vector = np.zeros(SIZE, dtype=complex)
+    for head in rng.choice(SIZE - 1, size=int(rng.integers(1, 4)), replace=False):
+        vector[head] = np.exp(rng.uniform(np.log(4 / LSB), np.log(0.2))) * random_phase(rng)
+        below = np.arange(head + 1, SIZE)
+        rows = rng.choice(below, size=min(len(below), int(rng.integers(1, 3))), replace=False)
+        vector[rows] = rng.uniform(*large, len(rows)) * random_phase(rng, len(rows))
+    return vector
+
+
+def small_head_case(rng):
+    """Near-diagonal factor, and small heads in x, in y or in both."""
+    smallest = 0.05 if rng.random() < 0.5 else 0.25
+    lower = np.diag(np.exp(rng.uniform(np.log(smallest), 0.0, SIZE))).astype(complex)
+    share = rng.uniform(0.0, 0.5) * (rng.random() < 0.5)
+    off = rng.uniform(0.0, 0.15, (SIZE, SIZE)) * random_phase(rng, (SIZE, SIZE))
+    lower += np.tril(off * (rng.random((SIZE, SIZE)) < share), -1)
+    x = small_head_vector(rng, (0.5, 1.3))
+    style = int(rng.integers(3))
+    if style == 0:
+        y = np.zeros(SIZE, dtype=complex)
+    elif style == 1:
+        y = x * rng.uniform(0.3, 1.0) * random_phase(rng)
+    else:
+        x = np.zeros(SIZE, dtype=complex)
+        y = small_head_vector(rng, (0.1, 1.0))
+    return arith.factor_from_matrix(lower), arith.vector_from_array(x), arith.vector_from_array(y)
+
+
+CASES = (revision_case, edge_case, small_head_case)
+
+
+def draw_case(seed, draw):
+    rng = np.random.default_rng([seed, 0, draw])
+    family = draw % len(FAMILIES)
+    while True:
+        case = CASES[family](rng)
+        if case is not None and in_range(*case):
+            return family, case
+
+
+# One draw
+
+def measure(seed, draw):
+    family, (factor, x, y) = draw_case(seed, draw)
+    updated, _ = arith.modify(arith.UPDATE, factor, x)
+    exact_update = matrices.reference_modify(arith.UPDATE, factor, x)
+    result = {
+        "family": family,
+        "update_error": matrices.error_lsb(updated, exact_update),
+        "smallest_diagonal": float(np.min(np.diag(exact_update).real)),
+    }
+    downdated, code = arith.pair(factor, x, y)
+    result["code"] = code
+    if code != arith.FACTOR:
+        return result
+
+    lower = matrices.to_array(factor)
+    xs = matrices.vector_to_array(x)
+    ys = matrices.vector_to_array(y)
+    target = lower @ lower.conj().T + np.outer(xs, xs.conj()) - np.outer(ys, ys.conj())
+    new = matrices.to_array(downdated)
+    result["gram_error"] = float(np.max(np.abs(new @ new.conj().T - target))) * LSB
+
+    # The downdate alone, against the exact downdate of the model's own update
+    middle = matrices.to_array(updated)
+    exact_downdate = np.linalg.cholesky(middle @ middle.conj().T - np.outer(ys, ys.conj()))
+    result["diagonal_errors"] = (np.diag(new).real - np.diag(exact_downdate).real) * LSB
+    zero = [(0, 0)] * SIZE
+    result["largest_ratio"] = max(matrices.downdate_ratios(updated, zero, y))
+    return result
+
+
+# Drift over repeated pairs
+
+def drift_factor(rng):
+    """Diagonals 0.5 to 0.9, off-diagonal entries up to 0.15."""
+    lower = np.diag(rng.uniform(0.5, 0.9, SIZE)).astype(complex)
+    off = rng.uniform(0.0, 0.15, (SIZE, SIZE)) * random_phase(rng, (SIZE, SIZE))
+    return arith.factor_from_matrix(lower + np.tril(off, -1))
+
+
+def drift_vector(rng, gram):
+    while True:
+        x = arith.vector_from_array(rng.uniform(0.05, 0.5) * matrices.complex_normal(rng, SIZE))
+        xs = matrices.vector_to_array(x)
+        diagonal = np.diag(gram).real + np.abs(xs) ** 2
+        if range_check.parts_within(xs) and np.max(diagonal) < range_check.DIAGONAL_LIMIT:
+            return x
+
+
+def drift(seed, index, pairs):
+    """Pairs with y = x on one factor, so that L L^H should stay at A."""
+    rng = np.random.default_rng([seed, 1, index])
+    factor = drift_factor(rng)
+    lower = matrices.to_array(factor)
+    gram = lower @ lower.conj().T
+    marks = {}
+    for count in range(1, pairs + 1):
+        x = drift_vector(rng, gram)
+        factor, code = arith.pair(factor, x, x)
+        if code != arith.FACTOR:
+            return marks, (count, code)
+        if count in DRIFT_MARKS or count == pairs:
+            lower = matrices.to_array(factor)
+            change = (lower @ lower.conj().T - gram) * LSB
+            diagonal = np.diag(change).real
+            marks[count] = (float(np.mean(diagonal)), float(np.min(diagonal)), float(np.max(np.abs(change))))
+    return marks, None
+
+
+# Report
+
+def percentiles(values, points):
+    return " ".join("p%g %.1f" % (point, value) for point, value in zip(points, np.percentile(values, points)))
+
+
+def report_draws(results, seed):
+    print("draws %d, seed %d, generator default_rng([%d, 0, draw]) for draw 0 to %d, families in turn: %s"
+          % (len(results), seed, seed, len(results) - 1, ", ".join(FAMILIES)))
+    groups = [(name, [r for r in results if r["family"] == family]) for family, name in enumerate(FAMILIES)]
+    groups.append(("all", results))
+    for name, group in groups:
+        factors = [r for r in group if r["code"] == arith.FACTOR]
+        codes = {code: sum(r["code"] == code for r in group) for code in (arith.INDEFINITE, arith.OVERFLOW)}
+        update = np.array([r["update_error"] for r in group])
+        large = np.array([r["update_error"] for r in group if r["smallest_diagonal"] >= SMALL_DIAGONAL])
+        gram = np.array([r["gram_error"] for r in factors])
+        diagonal = np.concatenate([r["diagonal_errors"] for r in factors])
+        moderate = [r["diagonal_errors"] for r in factors if r["largest_ratio"] < HIGH_RATIO]
+        moderate = np.concatenate(moderate) if moderate else np.zeros(0)
+        print("%s: %d draws, %d FACTOR, %d INDEFINITE, %d OVERFLOW"
+              % (name, len(group), len(factors), codes[arith.INDEFINITE], codes[arith.OVERFLOW]))
+        print("  update entry error (LSB, largest part): worst %.1f, %s" % (update.max(), percentiles(update, (50, 99))))
+        if len(large):
+            print("    with every new diagonal >= %.2f (%d draws): worst %.1f"
+                  % (SMALL_DIAGONAL, len(large), large.max()))
+        print("  pair |L'L'^H - (A + x x^H - y y^H)| (LSB, largest entry): worst %.1f, %s"
+              % (gram.max(), percentiles(gram, (50, 99, 99.9))))
+        print("  downdated diagonal minus exact (LSB): lowest %.1f, highest %.1f, %s"
+              % (diagonal.min(), diagonal.max(), percentiles(diagonal, (0.1, 1, 50, 99, 99.9))))
+        if len(moderate):
+            print("    with every downdate ratio < %.1f: lowest %.1f, highest %.1f, %s"
+                  % (HIGH_RATIO, moderate.min(), moderate.max(), percentiles(moderate, (0.1, 50, 99.9))))
+
+
+def report_drift(runs, seed, pairs):
+    print("drift: %d factors of %d pairs with y = x, seed %d, generator default_rng([%d, 1, factor])"
+          % (len(runs), pairs, seed, seed))
+    for index, (marks, stop) in enumerate(runs):
+        if stop:
+            print("  factor %d stopped at pair %d with code %d" % (index, stop[0], stop[1]))
+    rates = [marks[max(marks)][0] / max(marks) for marks, _ in runs if marks]
+    lowest = [marks[max(marks)][1] / max(marks) for marks, _ in runs if marks]
+    print("  mean Gram diagonal change per pair (LSB): %.2f over all factors, %.2f to %.2f by factor"
+          % (np.mean(rates), min(rates), max(rates)))
+    print("  lowest Gram diagonal entry, change per pair (LSB): %.2f to %.2f by factor" % (min(lowest), max(lowest)))
+    for mark in sorted({m for marks, _ in runs for m in marks}):
+        values = [marks[mark] for marks, _ in runs if mark in marks]
+        print("  after %4d pairs: mean diagonal change %.1f, lowest diagonal change %.1f, largest |L L^H - A| %.1f (LSB, worst factor)"
+              % (mark, np.mean([v[0] for v in values]), min(v[1] for v in values), max(v[2] for v in values)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--draws", type=int, default=6000)
+    parser.add_argument("--factors", type=int, default=8)
+    parser.add_argument("--pairs", type=int, default=250, help="pairs on each factor of the drift run")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4, help="processes; the figures do not depend on it")
+    args = parser.parse_args()
+
+    with Pool(args.jobs) as pool:
+        results = pool.starmap(measure, [(args.seed, draw) for draw in range(args.draws)], chunksize=8)
+        runs = pool.starmap(drift, [(args.seed, index, args.pairs) for index in range(args.factors)])
+    report_draws(results, args.seed)
+    report_drift(runs, args.seed, args.pairs)
+
+
+if __name__ == "__main__":
+    main()
