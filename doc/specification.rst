@@ -76,11 +76,17 @@ The datapath carries 20-bit two's complement numbers in Q3.16 (range -8 to
 8 - 2^-16). A Q1.14 value enters the datapath shifted left by two bits. We
 keep two extra integer bits because a circular pass grows a vector by K_c and
 the magnitude pass sees the length of a two-part vector. The two extra
-fraction bits take most of the truncation of 16 shifted adds. The
+fraction bits take most of the truncation of 16 shifted adds, but the
 word-length rule of *Evaluation of CORDIC Algorithms for FPGA Design*,
-Section 2, would give about four, so some error remains: an update lands
-within 3 LSB of the exact factor, and a downdated diagonal can come out 1 to
-3 LSB low.
+Section 2, would give about four, so some error remains. It is largest when
+the head's v_k is small and entries of v below it are large. Truncation in
+the phase pass then leaves the head's angle wrong, every v_i below is turned
+by that wrong angle, and the new L_ik is off by more the larger v_i and the
+smaller the new L_kk. For example, on a factor whose diagonal is 8192
+except L_13,13 = 4268 and L_15,15 = 7748, an update with x zero except
+x_13 = (1414, 481) and x_15 = (14728, 12170) gives L'_15,13 = (5917, 2266)
+against the exact (5900.1, 2239.0) (Q1.14 integers). Errors of a pair gives
+the measured figures.
 
 Every add or subtract in the head and the lanes checks for signed overflow of
 its 20-bit result. An overflow sets the entry's overflow flag, and the
@@ -244,11 +250,56 @@ drawn at the edges of the range. Note that rounding can still move a ratio
 just under 0.99 past the limit when its diagonal is small (0.068 at an exact
 ratio of 0.989 gave 0.9985), and the pair then ends INDEFINITE.
 
-A downdate that leaves the matrix nearly singular magnifies the rounding of
-its inputs, so single entries of the new factor can differ from the exact
-result by thousands of LSB. What the block guarantees is that the product of
-the new factor with its conjugate transpose stays within a few LSB of
-A + x x^H - y y^H, and the model's tests check it that way.
+A single entry of a new factor has no useful bound over this range. A
+downdate that leaves the matrix nearly singular magnifies the rounding of
+its inputs, and a small head turns the entries below it by a wrong angle
+(Number formats), so single entries can differ from the exact result by
+hundreds or thousands of LSB. What stays close is the product of the new
+factor with its conjugate transpose: it came within 31 LSB of
+A + x x^H - y y^H in every draw below, and within 19 LSB in 99% of them.
+The model's tests check the fade cases that way, within 8 LSB.
+
+The figures below were measured with ``model/accuracy.py`` at commit
+9741113 with its defaults (``python3 model/accuracy.py``), on 6,000 draws
+inside the range, draw n from numpy's ``default_rng([1, 0, n])``. The draws
+take in turn channel revisions on well-conditioned Gram matrices, the edge
+cases of ``model/range_check.py``, and near-diagonal factors with diagonals
+of 0.05 to 1 whose x, y or both hold one to three entries of 4 LSB to 0.2
+with larger entries below each. The figures are in LSB of Q1.14 and are the
+worst values and percentiles seen in these draws, not bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - largest entry of L'L'^H - (A + x x^H - y y^H), a pair
+     - 31.0 at worst, and 3.7, 18.6 and 26.2 at the 50th, 99th and
+       99.9th percentiles of the draws
+   * - largest error of a real or imaginary part of an update alone,
+       against the exact update
+     - 3.9 on the revisions, 36.7 where every new diagonal is at least
+       0.25 (3,314 draws), 173.0 in all
+   * - downdated diagonal minus the exact downdate of the model's own
+       update
+     - 1.0 low at the median, 22.6 low to 6.0 high from the 1st to the
+       99th percentile, and 570.1 low to 190.3 high at the extremes
+       (155.2 low to 50.8 high where every downdate ratio is below 0.9)
+   * - pairs that did not end with FACTOR
+     - 5 INDEFINITE, all among the edge cases, and no OVERFLOW
+
+Errors do not cancel from pair to pair. Every micro-rotation shift and the
+K_c scaling floor, and only the write-back rounds, so the errors share one
+sign, and the truncating shifts lower the Gram diagonal by about 1.0 LSB a
+pair on average. Software therefore loads a factor again from a fresh
+decomposition after as many pairs as its tolerance allows. In the same run
+``model/accuracy.py`` applied 250 pairs with y = x, which leave A
+unchanged, to each of 8 factors with diagonals of 0.5 to 0.9 and
+off-diagonal entries up to 0.15 (factor n from ``default_rng([1, 1, n])``,
+x complex normal with an RMS of 0.05 to 0.5 an entry). The mean of the Gram
+diagonal fell by 1.04 LSB a pair (0.98 to 1.10 by factor), and the lowest
+diagonal entry of each factor by 1.20 to 1.60 LSB a pair. After 40 pairs
+L L^H was up to 72 LSB from A, and after 250 pairs up to 400 LSB.
 
 An overflow can make a later check meaningless. The range-extension case
 L_kk = 1, y_k = 0.995, L_ik = 1.2, y_i = -1.2, L_ii = 1 (i = k + 1) is
