@@ -50,10 +50,11 @@ Clock and reset
   late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
-  reset at the third edge after it rises. The channel predictor's
-  and the weight engine's AXI4-Stream interfaces must be reset by the same
-  signal, as ARESETn resets AXI4-Stream, because a factor cut in mid-packet
-  by a reset has no ``tlast``.
+  reset at the third edge after it rises. ``rst_n`` must stay low for at
+  least three rising edges of ``clk`` (Reset sequence). The channel
+  predictor's and the weight engine's AXI4-Stream interfaces must be reset
+  by the same signal, as ARESETn resets AXI4-Stream, because a factor cut in
+  mid-packet by a reset has no ``tlast``.
 * After reset every subband is invalid. Software loads all 32 factors before
   the first pair.
 
@@ -64,10 +65,17 @@ Every reset inside the block is synchronous. ``rst_n`` feeds only the
 three-stage synchronizer ``cfu_reset_sync``, and the registers that have a
 reset take it from the third stage on an edge of ``clk``. The clock must
 therefore run while ``rst_n`` is low, and the block does not reset without
-it. One edge that samples ``rst_n`` low is enough, so ``rst_n`` held low for
-two periods of ``clk`` always resets the block. The banks and register files
-are not reset and keep undefined contents, and datapath registers have no
-reset.
+it. ``rst_n`` must stay low for at least three rising edges of ``clk``, so
+that the ports are blocked before the predictor and the weight engine leave
+the reset that they share with the block. With a shorter reset they leave it
+at edge 2 or 3, but beats can still pass at edges 2 and 3, because the ports
+are blocked only after edge 3 (table below). An ingress beat taken then is
+lost when the logic resets at edge 4, and a weight engine already out of
+reset receives the rest of a factor without its start. The synchronized
+reset lasts as many cycles as edges saw ``rst_n`` low, and three cycles also
+clear the sequencer's pipeline before it reads its history with indexes that
+have no reset. The banks and register files are not reset and keep undefined
+contents, and datapath registers have no reset.
 
 We count edges of ``clk`` from the first that samples ``rst_n`` low (edge 1)
 and from the first that samples it high again (release edge 1). The table
@@ -640,4 +648,5 @@ What was not checked
 * ``scripts/port_timing.py`` prints a negative margin but does not fail on
   it, and the functional models carry no arc for ``scan_en``.
 * That the predictor and the weight engine reset their streams with
-  ``rst_n`` is a rule for the chip, and no check of the block covers it.
+  ``rst_n``, and that ``rst_n`` stays low for at least three edges of
+  ``clk``, are rules for the chip, and no check of the block covers them.

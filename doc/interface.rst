@@ -345,8 +345,10 @@ Reset
 ``rst_n`` is asserted low asynchronously and released at any time. The
 synchronized reset asserts at the third rising edge of ``clk``, counted from
 the first edge that sees ``rst_n`` low, and is released at the third edge
-counted from the first that sees it high. A pulse that one edge sees is
-enough. From the edge at which it asserts, ``s_axis_tready`` and
+counted from the first that sees it high. ``rst_n`` must stay low for at
+least three rising edges of ``clk``, so that the ports are blocked before
+the predictor and the weight engine leave the reset that they share with
+the block. From the edge at which it asserts, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, and they stay low to the end of the first cycle
 after it is released, so no beat is taken or offered while the logic behind
 a port is in reset. ``m_axis_tlast`` and ``m_axis_tuser`` are cleared to
