@@ -48,7 +48,8 @@ Ports
    * - ``m_axis_tuser``
      - out
      - 16
-     - egress packet code, subband, user and tag, the same on every beat
+     - egress packet code, and the subband, user and tag of the ingress
+       header that the packet answers, the same on every beat
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -168,6 +169,9 @@ Egress packets
    * - 15:13
      - code
 
+Subband, user and tag are those of the header of the ingress packet that
+the response answers, for every code.
+
 .. list-table::
    :header-rows: 1
 
@@ -210,7 +214,7 @@ Egress packets
    * - 7
      - MALFORMED
      - 1
-     - a malformed packet; subband, user and tag are those of its header
+     - a malformed packet
 
 A factor read returns the stored factor as READBACK whether or not the
 subband is valid; the VALID register tells which. ``tdata`` of a single-beat
@@ -247,6 +251,9 @@ The ingress takes packets in order. Where requests meet, the outcome is:
    * - pairs on different subbands
      - responses come in the order the pairs started, which is their
        ingress order
+   * - configuration packets and malformed packets
+     - their responses (codes 1, 2, 6 and 7) come in the ingress order of
+       the packets
    * - a factor load or factor read behind pairs or a factor read on its
        subband
      - it waits at the ingress, and holds every packet behind it, until
@@ -259,9 +266,14 @@ The ingress takes packets in order. Where requests meet, the outcome is:
    * - a pair behind a factor load on its subband
      - the pair sees the loaded factor, or is dropped if the load was
        refused or malformed
-   * - a register access
-     - takes effect when the ingress takes it; its response may come before
-       the responses of earlier pairs (the order is free)
+   * - a factor read behind a factor load on its subband
+     - returns the banks as the load left them, which is the loaded factor
+       if the load was accepted
+   * - a register access behind a factor load
+     - sees VALID as the load left it
+   * - a register access behind pairs
+     - its response may come before the responses of earlier pairs (the
+       order is free), and Registers gives when it acts
    * - responses of different kinds
      - the order between pair responses and configuration responses is free
 
@@ -278,7 +290,9 @@ results of up to 32 pairs, and a pair starts only while that queue has room
 for it beside the pairs in flight. A pair that cannot start holds the pairs
 behind it. The ingress keeps taking pairs until 16 of them hold vector store
 slots (a pair holds its slots from its header until its downdate has read
-them or it is dropped), and then stops at the next pair header.
+them or it is dropped), and then stops at the next pair header, after
+taking up to four beats of that pair, its header among them, into the
+ingress buffer.
 Configuration responses have a queue of four, and any other packet that
 needs a response waits at the ingress while that queue is full.
 
@@ -335,9 +349,21 @@ Registers
      - 32 bits, no effect
 
 Reads of other indices return zero and writes to them are ignored; both get
-a DONE response. Counters and sticky bits change when the response is
-queued for egress. A register read returns the value at the cycle the
-ingress takes the packet.
+a DONE response.
+
+A register access acts at one edge of ``clk``. A write changes its register
+at that edge, and a read returns the value held up to it. The edge is no
+earlier than the second edge after the handshake of the access's header and
+no later than the third edge before the handshake of its DONE response. It
+comes later than the second edge when the access waits at the ingress,
+behind other packets (Ordering) or for room in the configuration response
+queue (Rate). VALID, PAIRS, ERRORS and STICKY change for a response at one
+edge, no earlier than the second edge after the handshake of the last beat
+of the packet that the response answers and no later than the second edge
+before the handshake of the response's first beat. Within these bounds the
+timing is free. A register read whose header is taken at or after the first
+beat of a response therefore sees that response's changes, and one whose
+DONE response is taken at or before the last beat of the packet does not.
 
 Reset
 -----
