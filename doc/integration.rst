@@ -12,8 +12,8 @@ Clock and reset
   where the baseband clock spine ends. The specification allows at most
   350 ps of insertion delay inside the block, from the pin, for balancing
   with the neighbours, and 80 ps of skew. The clock tree is built by
-  script (``flow/scripts/clock_top.tcl``). In run layout-10 (tree of commit
-  546d3d3, ``scripts/clock_report.tcl`` on the final database with extracted
+  script (``flow/scripts/clock_top.tcl``). In run layout-11 (commit
+  a90d8ad, ``scripts/clock_report.tcl`` on the final database with extracted
   parasitics, late arrivals with OCV) the register arrivals were:
 
   .. list-table::
@@ -26,21 +26,21 @@ Clock and reset
        - Skew (ps)
        - Macro clock pins to their read registers
      * - SS
-       - 274.5
-       - 308.4
-       - 336.1
-       - 61.5
-       - within 16.4 ps (bank 3, early)
+       - 276.5
+       - 307.5
+       - 338.3
+       - 61.9
+       - within 25.3 ps (bank 3, early)
      * - FF
-       - 195.3
-       - 219.9
-       - 248.5
-       - 53.2
-       - within 12.8 ps (bank 0, early)
+       - 197.1
+       - 219.0
+       - 250.1
+       - 53.0
+       - within 24.2 ps (bank 3, early)
 
-  The chip balances its tree against the mean, 308.4 ps at SS and 219.9 ps
-  at FF. At SS the five factor banks' clock pins arrive 1.3 to 16.4 ps ahead
-  of their read registers and the two register files' 5.8 to 10.3 ps after
+  The chip balances its tree against the mean, 307.5 ps at SS and 219.0 ps
+  at FF. At SS the five factor banks' clock pins arrive 0.2 to 25.3 ps ahead
+  of their read registers and the two register files' 3.1 to 12.7 ps after
   them. Sign-off's ``clocks`` check passed on this database, and its worst
   register clock pin slewed 50.8 ps at the typical corner (60 ps allowed).
   Sign-off reports a mean arrival of its own, 284.1 ps at SS and 203.3 ps
@@ -174,7 +174,7 @@ given from the west end of the north and south edges and from the south end
 of the west edge. The pin placer may use M4 and M6 on the west edge and M5
 on the north and south edges (``IO_PLACER_H`` and ``IO_PLACER_V`` in
 ``flow/config.mk``). The pin layers and positions in the table are those of
-the LEF of run layout-10.
+the LEF of run layout-11, and they are the same as in run layout-10.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ the LEF of run layout-10.
    * - Group
      - Edge
      - Span
-     - Pins in run layout-10 (um)
+     - Pins in run layout-11 (um)
      - Pin layers
      - Budget outside the block
    * - ``s_axis_*``
@@ -259,7 +259,7 @@ every other output an output delay of 0 to 4 ns (40% of the period), counted
 from the block's mean clock arrival. The functional mode holds ``scan_en``
 at 0.
 
-In run layout-10 the 16 chains hold all 20,869 registers.
+In run layout-11 the 16 chains hold all 20,869 registers.
 
 .. list-table::
    :header-rows: 1
@@ -276,35 +276,60 @@ In run layout-10 the 16 chains hold all 20,869 registers.
 
 A full load takes 1,305 shift cycles, 13.05 us at 100 MHz.
 ``scripts/scan_shift.sh`` shifted 2,626 cycles through the final netlist of
-run layout-10, in a simulation without delays, and found no error on any
+run layout-11, in a simulation without delays, and found no error on any
 chain or flop. Sign-off's shift mode at 10 ns passed with +5,548.6 ps of
 setup slack at SS and +4.6 ps of hold slack at FF.
 
 The switching of ``scan_en`` is timed apart from sign-off (see What was not
 checked). ``scripts/scan_enable_timing.tcl`` releases it from the case
 analysis and times every path from it at the shift period, on the final
-database at SS with extracted parasitics and the 4 ns input delay of the
-shift mode. In run layout-10 it reached 21,729 endpoints, with a worst
-setup slack of +95.8 ps and a worst hold slack of +51.1 ps. The test
-program must therefore switch ``scan_en`` within the 4 ns input delay of
-the shift mode.
+database with extracted parasitics and the 4 ns input delay of the shift
+mode, at SS and at FF. It also gives the time at which each SE pin switches
+after the port, which the implementation plan bounds to 1 ns (Scan enable
+tree). The script of commit 5485b3d gave these figures on the final
+database of run layout-11:
 
-In layout-10 ``scan_en`` still ran through a chain of up to 39 buffers.
-Since commit 8f6fd94 the flow buffers it as a balanced tree
-(implementation plan, Scan enable tree). On the placement of that commit,
-measured with placement parasitics at SS, every SE pin switches between
-492.9 and 572.3 ps after the port, against up to 5,612.9 ps with the chain
-on the placement of commit e405752. The figure with extracted parasitics
-will come from the next full run, and the 4 ns input delay above stands
-until then.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - endpoints reached from ``scan_en``
+     - 21,719
+     - 21,719
+   * - worst setup slack
+     - +4,480.2 ps
+     - +4,960.1 ps
+   * - worst hold slack
+     - +314.9 ps
+     - +144.9 ps
+   * - SE pins (21,710) switch after the port
+     - 445.2 to 1,311.9 ps
+     - 253.8 to 904.6 ps
+   * - worst slew on the tree
+     - 262.2 ps
+     - 261.8 ps
+
+Setup and hold from ``scan_en`` pass at both corners. The test program must
+therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
+
+The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
+after the port, and the script fails on it. The late pins hang on one of
+the side leaves of the tree (``scan_en_side_0``), which stay free of
+dont_touch, and there the flow's repair has added seven BUFx24 in series.
+The last of them (``load_slew18016``, net ``net17999``) drives the SE pins
+of 28 clock gates of lane 0, lane 1 and the head, spread over 38 x 90 um,
+and the latest of these pins sees 262.2 ps of slew. At FF every SE pin
+switches within 904.6 ps.
 
 Vt shares and leakage
 ---------------------
 
 The table gives the Vt shares and the leakage at the typical corner at the
 first timing closure, run layout-4 (commit 5f6c38d, setup and hold passed
-at sign-off in both modes), and at hand-off, run layout-10 (tree of commit
-546d3d3, with the Vt swaps of the ECO on the route resumed at bad915a).
+at sign-off in both modes), and in the latest full run, run layout-11
+(commit a90d8ad, after the Vt swaps of the ECO).
 Both columns come from ``scripts/vt_leakage.tcl`` on the run's final
 database and count logic cells without taps and fill. The macros' leakage
 is an estimate from their typical-only views.
@@ -314,28 +339,28 @@ is an estimate from their typical-only views.
 
    * - Figure
      - Run layout-4
-     - Run layout-10
+     - Run layout-11
    * - logic cells
      - 173,272
-     - 168,212
+     - 165,389
    * - SLVT (at most 35%)
      - 2,409, 1.4%
-     - 713, 0.4%
+     - 696, 0.4%
    * - LVT
      - 22,702, 13.1%
-     - 22,174, 13.2%
+     - 22,215, 13.4%
    * - RVT (at least 30%)
      - 148,161, 85.5%
-     - 145,325, 86.4%
+     - 142,478, 86.1%
    * - leakage of the cells
      - 0.1406 mW
-     - 0.0585 mW
+     - 0.0578 mW
    * - leakage of the macros (estimate)
      - 0.9023 mW
      - 0.9023 mW
    * - total leakage at the typical corner
      - 1.0429 mW
-     - 0.9608 mW
+     - 0.9601 mW
 
 Power
 -----
@@ -343,8 +368,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its grid (``flow/scripts/pdn.tcl``), which run north to south over
 the whole core, and the chip's grid lands on them. The exact strap positions
-are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-10 there are
-ten of each, 1.6 um wide and running from y = 2.151 um to 259.209 um, with
+are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-11, as in
+run layout-10, there are ten of each, 1.6 um wide and running from y = 2.151 um to 259.209 um, with
 the westmost ``VSS`` strap at x = 6.288 um and the westmost ``VDD`` strap at
 x = 9.488 um. The specification holds the static drop inside the block to
 3% of the supply, so the chip's grid must leave the rest of its budget for
@@ -479,13 +504,14 @@ run it once with each corner's mean and take that corner's margins
 (``--corner ss`` or ``--corner ff``). It fails when a margin of that corner
 is negative, or below ``--min-margin`` when one is given.
 
-Port timing of run layout-10
+Port timing of run layout-11
 ----------------------------
 
-From the views of run layout-10, by
-``python3 scripts/port_timing.py --rst --latency 308.4 build/views`` for
-all but the last column and the same with ``--latency 219.9`` for the
-margins at FF, each the mean register arrival of that run at its corner.
+From the views of run layout-11, by
+``python3 scripts/port_timing.py --rst --latency 307.5 build/views`` for
+all but the last column and the same with ``--corner ff --latency 219.0``
+for the margins at FF, each the mean register arrival of that run at its
+corner. Both passed.
 Times are in ps. The arcs count from the ``clk`` pin and include the
 block's insertion delay, and the margins assume the chip's clock at the pin
 that mean ahead of the block's registers, as the budgets do. ``scan_en``
@@ -510,14 +536,14 @@ has no arcs in the functional models.
      - in
      - 941
      - 376
-     - -68.3
-     - -96.6
-     - 157.8
-     - 146.3
+     - -33.1
+     - -79.1
+     - 136.5
+     - 137.5
      -
      -
-     - 296.9
-     - 413.7
+     - 262.6
+     - 397.1
    * - ``s_axis_tready``
      - out
      - 941
@@ -526,10 +552,10 @@ has no arcs in the functional models.
      -
      -
      -
-     - 480.7
-     - 301.4
-     - 364.7
-     - 455.5
+     - 480.1
+     - 300.4
+     - 364.4
+     - 455.6
    * - ``m_axis_*`` outputs
      - out
      - 941
@@ -538,34 +564,34 @@ has no arcs in the functional models.
      -
      -
      -
-     - 710.9
-     - 422.6
-     - 40.5
-     - 240.3
+     - 714.8
+     - 416.9
+     - 35.7
+     - 245.1
    * - ``m_axis_tready``
      - in
      - 941
      - 470
-     - 51.7
-     - 8.4
-     - 150.4
-     - 139.4
+     - 63.4
+     - 25.6
+     - 143.4
+     - 125.5
      -
      -
-     - 82.9
-     - 214.7
+     - 72.1
+     - 198.4
    * - ``scan_in``
      - in
      - 10000
      - 4000
-     - -87.7
-     - -106.7
-     - 164.7
-     - 148.3
+     - -61.9
+     - -93.9
+     - 135.8
+     - 133.6
      -
      -
-     - 5751.3
-     - 5858.8
+     - 5726.4
+     - 5846.9
    * - ``scan_en``
      - in
      - 10000
@@ -586,22 +612,22 @@ has no arcs in the functional models.
      -
      -
      -
-     - 494.5
-     - 299.4
-     - 5785.9
-     - 5892.5
+     - 495.6
+     - 302.0
+     - 5783.9
+     - 5889.0
    * - ``rst_n``
      - in
      - 941
      - 376.4
-     - -65.1
-     - -91.9
+     - -60.7
+     - -89.1
      -
      -
      -
      -
-     - 293.3
-     - 408.6
+     - 289.8
+     - 406.7
 
 The egress outputs at SS leave the least, 40.5 ps. Sign-off timed the same
 budget inside the block, from the register nearest its own mean, at
@@ -617,7 +643,7 @@ What the views leave out
   tree stage reordered the chains and no longer fits the final netlist.
 * There is no timing model of the shift mode. Both models are written with
   the functional constraints, in which ``scan_en`` is held at 0. The models
-  of run layout-10 have setup and hold arcs for ``scan_in`` but none for
+  of run layout-11 have setup and hold arcs for ``scan_in`` but none for
   ``scan_en``. Only the constraints of the shift mode are written.
 * There is no typical corner. The models are at SS and FF, and both are
   timed with the one SPEF of the final stage. The macros have one typical
@@ -643,8 +669,8 @@ What was not checked
   It does not compare pin positions with the spans above, the LEF with the
   GDS, or the models' arcs with the block's own timing, and it reads the
   SPEF for its net count only.
-  It passed on the views of run layout-10 (14 ports, 441 bits). The
-  clock-to-output that it prints (973.9 ps at SS, 527.9 ps at FF) is the
+  It passed on the views of run layout-11 (14 ports, 441 bits). The
+  clock-to-output that it prints (977.8 ps at SS, 522.2 ps at FF) is the
   largest entry of the tables, at their largest load, and not a figure at
   the load of the constraints.
 * The functional models carry no arc for ``scan_en``, so

@@ -244,19 +244,16 @@ shift period, so its paths need 10 ns, not 941 ps, and the exception keeps
 the flow from repairing them at the functional period. Neither sign-off
 mode times them, since each holds ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``). ``scripts/scan_enable_timing.tcl`` times them
-instead. It loads the final layout at SS with the extracted parasitics, applies the ``shift``
-constraints, releases ``scan_en`` from the case analysis and times every
-path from it (21,729 endpoints in run layout-10), with the 4 ns input
-delay of the shift mode. There the worst setup slack was
-+95.8 ps and the worst hold slack +51.1 ps, so no path from ``scan_en``
-fails at the shift period, and the script fails where the setup slack is
-negative (seen once with the bar set to 100 ps). The margin was small
-because the placement had buffered ``scan_en`` as a chain rather than a
-balanced tree. In layout-6 it was about 40 BUFx5 RVT buffers of 150 ps each
-(5.8 ns from the port to the last scan enable), and the netlist of run
-layout-10 has up to 39 buffers, most of them BUFx5 RVT, between the
-port and a scan enable. Since commit 8f6fd94 the flow builds a tree instead
-(see Scan enable tree below). The script runs in ``scripts/signoff.sh``.
+instead. It loads the final layout at SS or FF with the extracted
+parasitics, applies the ``shift`` constraints, releases ``scan_en`` from the
+case analysis and times every path from it (21,719 endpoints in run
+layout-11), with the 4 ns input delay of the shift mode. In run layout-11
+the worst setup slack was +4,480.2 ps at SS and the worst hold slack
++144.9 ps at FF, so no path from ``scan_en`` fails at the shift period. The
+script fails where the setup or hold slack is negative (seen once with the
+setup bar set to 100 ps) and where an SE pin switches later than the bound
+of the scan enable tree below, which run layout-11 missed. The script
+runs in ``scripts/signoff.sh``.
 
 ``set_max_delay -ignore_clock_latency`` one period and
 ``set_false_path -hold`` from ``rst_n``: the port is asynchronous to ``clk``
@@ -301,9 +298,9 @@ Chosen by arrival alone, the balance gave early branches weak drives, and
 recorded with run layout-8 as the likely cause of its failed ``clocks``
 check). With the bound, and gates split from 25 registers on (a gate of
 32 registers over 37.7 um slewed to 63 ps even as ICGx5 SLVT), the tree of
-run layout-10 had none over 60 ps (worst 50.0 ps), with 45.4 ps of skew at
-SS at the tree stage against 50.7 ps before. That is the
-reason for the RVT and LVT roots: a slower Vt delays an early branch
+run layout-11 had none of its 20,876 clock pins over 60 ps at the typical
+corner at the tree stage (worst 49.0 ps), and 47.2 ps of skew at SS. That
+is the reason for the RVT and LVT roots: a slower Vt delays an early branch
 without the slew of a weaker drive.
 
 At the tree on layout-6's placement this gave registers at 281.6 to
@@ -311,9 +308,8 @@ At the tree on layout-6's placement this gave registers at 281.6 to
 their read registers (run cts-7). The clock gates start as LVT and
 the buffers as SLVT; the balance moves some of each to other Vts.
 
-On the final database of run layout-10 (tree of commit 546d3d3), with
-extracted parasitics, ``scripts/clock_report.tcl`` gave these register
-arrivals:
+On the final database of run layout-11 (commit a90d8ad), with extracted
+parasitics, ``scripts/clock_report.tcl`` gave these register arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -324,19 +320,19 @@ arrivals:
      - Skew (ps)
      - Macro clock pins to their read registers
    * - SS
-     - 274.5 to 336.1
-     - 308.4
-     - 61.5
-     - within 16.4 ps (bank 3, early)
+     - 276.5 to 338.3
+     - 307.5
+     - 61.9
+     - within 25.3 ps (bank 3, early)
    * - FF
-     - 195.3 to 248.5
-     - 219.9
-     - 53.2
-     - within 12.8 ps (bank 0, early)
+     - 197.1 to 250.1
+     - 219.0
+     - 53.0
+     - within 24.2 ps (bank 3, early)
 
-The insertion delay at SS is 13.9 ps inside the specification's 350 ps.
-The skew is 16.1 ps over the 45.4 ps that the tree stage estimated with
-placement parasitics and 18.5 ps inside the specification's 80 ps. Sign-off's ``clocks`` check
+The insertion delay at SS is 11.7 ps inside the specification's 350 ps.
+The skew is 14.7 ps over the 47.2 ps that the tree stage estimated with
+placement parasitics and 18.1 ps inside the specification's 80 ps. Sign-off's ``clocks`` check
 passed, with no register clock pin over 60 ps at the typical corner (worst
 50.8 ps).
 
@@ -421,12 +417,27 @@ dont_touch nets alone for these reasons:
 * Setup repair never sees the tree, because the flow's constraints take
   setup paths from ``scan_en`` out of timing at the functional period.
 * Hold repair buffers only nets that are not dont_touch. The hold slack
-  from ``scan_en`` at FF with placement parasitics was +225.0 ps, so it has
-  no reason to try.
+  from ``scan_en`` at FF was +225.0 ps with placement parasitics and
+  +144.9 ps on the final database of run layout-11, so it has no reason to
+  try.
 
 A tree buffer can still change master in the ECO's Vt and slew swaps,
 since only the nets, not the instances, are dont_touch. A slew or
 capacitance miss on a tree net would not be repaired by the flow.
+
+After route the 1 ns target is missed. On the final database of run
+layout-11, with extracted parasitics, ``scripts/scan_enable_timing.tcl``
+(commit 5485b3d) counted 632 buffers on the tree (531 BUFx12f, 83 BUFx16f
+and 18 BUFx24, all RVT) and 9 to 16 of them between the port and an SE pin.
+The 21,710 SE pins switch between 445.2 and 1,311.9 ps after the port at SS
+(366.5 ps at the earliest) and between 253.8 and 904.6 ps at FF. The late
+pins are below the side leaf ``scan_en_side_0``. Because that net is free,
+the flow's repair has put seven BUFx24 in series below it, and the last of
+them (``load_slew18016``, net ``net17999``) drives the SE pins of 28 clock
+gates of lane 0, lane 1 and the head, spread over 38 x 90 um. The slew at
+those pins reaches 262.2 ps, the worst on the tree. Setup and hold from
+``scan_en`` pass at both corners all the same (Timing exceptions), so the
+miss costs no shift timing, but the target is not met in this run.
 
 Power
 -----
@@ -453,7 +464,7 @@ clock tree and where a path fails without it. We expected registers alone
 to be about 28% of cells, so the RVT floor was to depend on the hold
 buffers staying RVT.
 
-On the final database of run layout-10, after the ECO's Vt swaps, SLVT was
-713 cells (0.4%), LVT 22,174 (13.2%) and RVT 145,325 (86.4%) of 168,212
-logic cells. The 20,869 registers came to 12.4% of those cells, well under
-the 28% planned.
+On the final database of run layout-11, after the ECO's Vt swaps, SLVT was
+696 cells (0.4%), LVT 22,215 (13.4%) and RVT 142,478 (86.1%) of 165,389
+logic cells (``scripts/vt_leakage.tcl``). The 20,869 registers came to
+12.6% of those cells, well under the 28% planned.
