@@ -315,7 +315,9 @@ Setup and hold from ``scan_en`` pass at both corners. The test program must
 therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
 
 The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
-after the port, and the script fails on it. The late pins hang on one of
+after the port, and the script fails on it. The run's own scan-enable step
+passed, because ``scripts/signoff.sh`` at commit a90d8ad did not yet set the
+bound, and its figures at SS are the same. The late pins hang on one of
 the side leaves of the tree (``scan_en_side_0``), which stay free of
 dont_touch, and there the flow's repair has added seven BUFx24 in series.
 The last of them (``load_slew18016``, net ``net17999``) drives the SE pins

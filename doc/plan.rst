@@ -122,7 +122,7 @@ Since layout-4 the floorplan script takes this outline as given
 (``CORE_OUTLINE`` in flow/config.mk), so that neither an RTL change nor a
 synthesis setting moves it; the floorplan check holds it to the frozen size
 and an aspect of 1.2 and reports the utilization that results (53.30%
-after the floorplan and 54.75% routed in run layout-10, with the sequencer
+after the floorplan and 54.55% routed in run layout-11, with the sequencer
 synthesized inside the core).
 
 .. list-table::
@@ -437,7 +437,7 @@ them (``load_slew18016``, net ``net17999``) drives the SE pins of 28 clock
 gates of lane 0, lane 1 and the head, spread over 38 x 90 um. The slew at
 those pins reaches 262.2 ps, the worst on the tree. Setup and hold from
 ``scan_en`` pass at both corners all the same (Timing exceptions), so the
-miss costs no shift timing, but the target is not met in this run.
+shift mode still meets timing, but the target itself is not met.
 
 Power
 -----
