@@ -41,11 +41,10 @@ Clock and reset
   The chip balances its tree against the mean, 307.5 ps at SS and 219.0 ps
   at FF. At SS the five factor banks' clock pins arrive 0.2 to 25.3 ps ahead
   of their read registers and the two register files' 3.1 to 12.7 ps after
-  them. Sign-off's ``clocks`` check passed on this database, and its worst
-  register clock pin slewed 50.8 ps at the typical corner (60 ps allowed).
-  Sign-off reports a mean arrival of its own, 284.1 ps at SS and 203.3 ps
-  at FF, and the 438 registers on port paths
-  were within 23.9 ps of it at every corner. The views' constraints count
+  them. In run layout-10 sign-off's ``clocks`` check passed, and its worst register clock
+  pin slewed 50.8 ps at the typical corner (60 ps allowed). Sign-off reported
+  a mean arrival of its own, 284.1 ps at SS and 203.3 ps at FF, and the 438
+  registers on port paths were within 23.9 ps of it at every corner. The views' constraints count
   the port budgets from the register nearest that mean, not from the
   late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
@@ -277,8 +276,8 @@ In run layout-11 the 16 chains hold all 20,869 registers.
 A full load takes 1,305 shift cycles, 13.05 us at 100 MHz.
 ``scripts/scan_shift.sh`` shifted 2,626 cycles through the final netlist of
 run layout-11, in a simulation without delays, and found no error on any
-chain or flop. Sign-off's shift mode at 10 ns passed with +5,548.6 ps of
-setup slack at SS and +4.6 ps of hold slack at FF.
+chain or flop. In run layout-10 sign-off's shift mode at 10 ns passed with
++5,548.6 ps of setup slack at SS and +4.6 ps of hold slack at FF.
 
 The switching of ``scan_en`` is timed apart from sign-off (see What was not
 checked). ``scripts/scan_enable_timing.tcl`` releases it from the case
@@ -631,9 +630,9 @@ has no arcs in the functional models.
      - 289.8
      - 406.7
 
-The egress outputs at SS leave the least, 40.5 ps. Sign-off timed the same
-budget inside the block, from the register nearest its own mean, at
-+19.6 ps (``u_egress/out_beat[221]`` to ``m_axis_tdata[221]``, functional
+The egress outputs at SS leave the least, 35.7 ps. In run layout-10
+sign-off timed the same budget inside the block, from the register nearest
+its own mean, at +19.6 ps (``u_egress/out_beat[221]`` to ``m_axis_tdata[221]``, functional
 mode at SS).
 
 What the views leave out

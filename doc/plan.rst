@@ -87,8 +87,8 @@ recorded in the README. Since then flow/config.mk gives it as
 ``CORE_OUTLINE``, and the floorplan takes it as given rather than deriving
 it from the synthesized area, so a synthesis setting no longer moves it;
 the outline report still gives the utilization that results. Sign-off's
-limits hold the die area between 57,117.0 and 57,117.2 um2, and run
-layout-10 met them at 57,117.1 um2.
+limits hold the die area between 57,117.0 and 57,117.2 um2, and the
+outline check of run layout-11 gives 57,117.1 um2 for its final database.
 
 RTL freeze
 ----------
@@ -332,9 +332,9 @@ parasitics, ``scripts/clock_report.tcl`` gave these register arrivals:
 
 The insertion delay at SS is 11.7 ps inside the specification's 350 ps.
 The skew is 14.7 ps over the 47.2 ps that the tree stage estimated with
-placement parasitics and 18.1 ps inside the specification's 80 ps. Sign-off's ``clocks`` check
-passed, with no register clock pin over 60 ps at the typical corner (worst
-50.8 ps).
+placement parasitics and 18.1 ps inside the specification's 80 ps. In run
+layout-10 sign-off's ``clocks`` check passed, with no register clock pin
+over 60 ps at the typical corner (worst 50.8 ps).
 
 Scan enable tree
 ----------------
