@@ -41,12 +41,12 @@ Clock and reset
   The chip balances its tree against the mean, 307.5 ps at SS and 219.0 ps
   at FF. At SS the five factor banks' clock pins arrive 0.2 to 25.3 ps ahead
   of their read registers and the two register files' 3.1 to 12.7 ps after
-  them. In run layout-10 sign-off's ``clocks`` check passed, and its worst register clock
-  pin slewed 50.8 ps at the typical corner (60 ps allowed). Sign-off reported
-  a mean arrival of its own, 284.1 ps at SS and 203.3 ps at FF, and the 438
-  registers on port paths were within 23.9 ps of it at every corner. The views' constraints count
-  the port budgets from the register nearest that mean, not from the
-  late-arrival mean of the table.
+  them. In run layout-10 sign-off's ``clocks`` check passed, and its worst
+  register clock pin slewed 50.8 ps at the typical corner (60 ps allowed).
+  Sign-off reported a mean arrival of its own, 284.1 ps at SS and 203.3 ps
+  at FF, and the 438 registers on port paths were within 23.9 ps of it at
+  every corner. The views' constraints count the port budgets from the
+  register nearest that mean, not from the late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
   block resets at the third edge of ``clk`` after ``rst_n`` falls and leaves
   reset at the third edge after it rises. ``rst_n`` must stay low for at
