@@ -370,9 +370,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its grid (``flow/scripts/pdn.tcl``), which run north to south over
 the whole core, and the chip's grid lands on them. The exact strap positions
 are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-11, as in
-run layout-10, there are ten of each, 1.6 um wide and running from y = 2.151 um to 259.209 um, with
-the westmost ``VSS`` strap at x = 6.288 um and the westmost ``VDD`` strap at
-x = 9.488 um. The specification holds the static drop inside the block to
+run layout-10, there are ten of each, 1.6 um wide and running from
+y = 2.151 um to 259.209 um, with the westmost ``VSS`` strap at x = 6.288 um
+and the westmost ``VDD`` strap at x = 9.488 um. The specification holds the static drop inside the block to
 3% of the supply, so the chip's grid must leave the rest of its budget for
 its own drop.
 
