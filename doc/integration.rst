@@ -41,10 +41,10 @@ Clock and reset
   The chip balances its tree against the mean, 307.5 ps at SS and 219.0 ps
   at FF. At SS the five factor banks' clock pins arrive 0.2 to 25.3 ps ahead
   of their read registers and the two register files' 3.1 to 12.7 ps after
-  them. In run layout-10 sign-off's ``clocks`` check passed, and its worst
-  register clock pin slewed 50.8 ps at the typical corner (60 ps allowed).
-  Sign-off reported a mean arrival of its own, 284.1 ps at SS and 203.3 ps
-  at FF, and the 438 registers on port paths were within 23.9 ps of it at
+  them. In run layout-11 sign-off's ``clocks`` check passed, and its worst
+  register clock pin slewed 57.3 ps at the typical corner (60 ps allowed).
+  Sign-off reported a mean arrival of its own, 283.3 ps at SS and 202.5 ps
+  at FF, and the 438 registers on port paths were within 11.7 ps of it at
   every corner. The views' constraints count the port budgets from the
   register nearest that mean, not from the late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
@@ -276,8 +276,8 @@ In run layout-11 the 16 chains hold all 20,869 registers.
 A full load takes 1,305 shift cycles, 13.05 us at 100 MHz.
 ``scripts/scan_shift.sh`` shifted 2,626 cycles through the final netlist of
 run layout-11, in a simulation without delays, and found no error on any
-chain or flop. In run layout-10 sign-off's shift mode at 10 ns passed with
-+5,548.6 ps of setup slack at SS and +4.6 ps of hold slack at FF.
+chain or flop. Sign-off's shift mode at 10 ns passed with +5,545.5 ps of
+setup slack at SS and +10.2 ps of hold slack at FF.
 
 The switching of ``scan_en`` is timed apart from sign-off (see What was not
 checked). ``scripts/scan_enable_timing.tcl`` releases it from the case
@@ -314,9 +314,7 @@ Setup and hold from ``scan_en`` pass at both corners. The test program must
 therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
 
 The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
-after the port, and the script fails on it. The run's own scan-enable step
-passed, because ``scripts/signoff.sh`` at commit a90d8ad did not yet set the
-bound, and its figures at SS are the same. The late pins hang on one of
+after the port, and the script fails on it. The late pins hang on one of
 the side leaves of the tree (``scan_en_side_0``), which stay free of
 dont_touch, and there the flow's repair has added seven BUFx24 in series.
 The last of them (``load_slew18016``, net ``net17999``) drives the SE pins
@@ -440,14 +438,14 @@ its ten M9 pin straps as an ideal supply.
    :header-rows: 1
 
    * - Figure
-     - Run layout-10
+     - Run layout-11
    * - power on the workload
-     - 138.83 mW
+     - 138.78 mW
    * - macros (estimate)
      - 50.95 mW, about 7.05 mW for each bank and 7.85 mW for each register
        file
    * - combinational, sequential and clock network
-     - 40.92, 34.09 and 12.87 mW
+     - 40.52, 34.55 and 12.75 mW
    * - leakage within the total
      - 0.96 mW
    * - static drop on ``VDD``
@@ -630,10 +628,10 @@ has no arcs in the functional models.
      - 289.8
      - 406.7
 
-The egress outputs at SS leave the least, 35.7 ps. In run layout-10
+The egress outputs at SS leave the least, 35.7 ps. In run layout-11
 sign-off timed the same budget inside the block, from the register nearest
-its own mean, at +19.6 ps (``u_egress/out_beat[221]`` to ``m_axis_tdata[221]``, functional
-mode at SS).
+its own mean, at +18.9 ps (``u_egress/out_beat[46]`` to
+``m_axis_tdata[46]``, functional mode at SS).
 
 What the views leave out
 ------------------------

@@ -224,11 +224,11 @@ and 10% on the macros, whose views are typical only. Setup uncertainty is
    * - ``m_axis_tready``
      - 443 ps into the skid buffer's registers only
 
-In run layout-10 every path met timing at sign-off. The worst setup slack was
-+11.3 ps in the functional mode at SS (from the sequencer into lane 0's
-real scale stage), the worst hold slack +4.6 ps at FF, and the egress
-outputs kept +19.6 ps at SS (``u_egress/out_beat[221]`` to
-``m_axis_tdata[221]``).
+In run layout-11 every path met timing at sign-off. The worst setup slack was
++9.2 ps in the functional mode at SS (from the sequencer into the head's
+scale stage), the worst hold slack +10.2 ps at FF, and the egress
+outputs kept +18.9 ps at SS (``u_egress/out_beat[46]`` to
+``m_axis_tdata[46]``).
 
 Figures that rest on the macros' typical-only views are estimates.
 
@@ -333,8 +333,8 @@ parasitics, ``scripts/clock_report.tcl`` gave these register arrivals:
 The insertion delay at SS is 11.7 ps inside the specification's 350 ps.
 The skew is 14.7 ps over the 47.2 ps that the tree stage estimated with
 placement parasitics and 18.1 ps inside the specification's 80 ps. In run
-layout-10 sign-off's ``clocks`` check passed, with no register clock pin
-over 60 ps at the typical corner (worst 50.8 ps).
+layout-11 sign-off's ``clocks`` check passed, with no register clock pin
+over 60 ps at the typical corner (worst 57.3 ps).
 
 Scan enable tree
 ----------------
@@ -447,7 +447,7 @@ stack to M8, and M8 and M9 straps with block pins on M9. A macro grid on M5
 joins each bank's M4 rails. The static drop must stay within 3% per rail,
 counting 4 mW for each bank and 2 mW for each register file.
 
-In run layout-10 the block drew 138.83 mW on the workload at the typical
+In run layout-11 the block drew 138.78 mW on the workload at the typical
 corner. The macros' share, 50.95 mW, is an estimate, since it is what
 their typical-only views give plus the 4 and 2 mW above. At that power, with
 each net fed as an ideal supply over its ten M9 pin straps, the static

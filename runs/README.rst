@@ -374,7 +374,23 @@ the sign-off run's KLayout deck.
      - as route-2
      - ``route-3.rst``
 
-``signoff.csv`` holds the figures of the latest full sign-off run (layout-10),
+   * - layout-11
+     - a90d8ad (scripts again at ef55e8d)
+     - ``make signoff`` from a fresh checkout with an empty build folder
+       (5 h 53 min), with the ``scan_en`` tree, the scan order by clock
+       branch and the router in single steps: ``SIGNOFF PASS`` (27
+       checks) and every script of a90d8ad passing; at ef55e8d the
+       ``scan-enable`` step fails on the plan's 1 ns bound (1,311.9 ps at
+       SS)
+     - +9.2 (sign-off)
+     - +10.2 (sign-off)
+     - 0
+     - 0 violations in detailed route; sign-off's drc check passed
+     - 165,389
+     - 22,221.7
+     - ``layout-11.rst``
+
+``signoff.csv`` holds the figures of the latest full sign-off run (layout-11),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 place-1 was made with an earlier state of the flow's synthesis settings,

@@ -143,7 +143,7 @@ def main():
                 out.append("")
             out.append(f"Paths from scan_en at the shift period, {corner}")
             out.extend("  " + line for line in texts[name].splitlines()
-                       if line.startswith(("Endpoints", "setup", "hold", "SCAN ENABLE")))
+                       if line.startswith(("Endpoints", "setup", "hold", "SE pins", "latest", "SCAN ENABLE")))
     except (OSError, KeyError, ValueError, ExcerptError) as error:
         print(f"signoff_excerpt.py: {error}", file=sys.stderr)
         return 1

@@ -10,12 +10,11 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block of run release-1 (commit 31c2c66, `make layout-picture`; the
-same picture as from run layout-10's database at commit bad915a), signal wires
-without the supply grid: the five factor banks along the north edge, the two
-register files on the west edge, egress pins on the north edge, ingress pins
-on the west edge, scan pins on the south edge and the clock at the southwest
-corner.*
+*The routed block of run layout-11 (commit a90d8ad, `make layout-picture`),
+signal wires without the supply grid: the five factor banks along the north
+edge, the two register files on the west edge, egress pins on the north
+edge, ingress pins on the west edge, scan pins on the south edge and the
+clock at the southwest corner.*
 
 ## Release 1.0
 
@@ -34,67 +33,67 @@ the first full run to pass, whose stages had the same inputs; the views'
 LEF, Liberty, netlist and SDC files have the digests of layout-10's. The RTL
 is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
 
+Main no longer builds release 1.0's layout. Since the three flow changes
+under Closed and open it builds that of run layout-11, which the table
+below reports and `runs/signoff.csv` records; release 1.1 is not made.
+
 ## Targets
 
-Measured on the database of run release-1 (commit 31c2c66, the release run
-from an empty build folder) by `signoff run` (sign-off) or by the project's
-scripts in `scripts/signoff.sh`, from `runs/release-1-signoff.txt` and
-`runs/release-1-release.txt`. Run layout-10 (routed at commit bad915a, which
-wrote `runs/signoff.csv`) gave the same figures. The testbench figures are on
-the RTL frozen at commit 3301af2.
+Measured on the database of run layout-11 (`runs/layout-11.rst`: `make
+signoff` of commit a90d8ad from an empty build folder, then the project's
+scripts of `scripts/signoff.sh` again at commit ef55e8d with
+`--scripts-only`) by `signoff run` (sign-off) or by those scripts, from
+`runs/layout-11-signoff.txt`. Release 1.0's figures are in
+`runs/release-1-signoff.txt`. The testbench figures are on the RTL frozen
+at commit 3301af2.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate | at most 42 cycles a modification | 42.0 | sign-off bench, workload run | met, no margin |
 | Pair latency, uncontended | at most 900 cycles | 845 for a pair alone; 873 for a pair sent right after an earlier pair's factor, while the frame counter runs out | sign-off bench, latency run; testbench run-out case (`make unit-tests`) | met |
-| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +11.3 ps (func); egress outputs +19.6 ps | sign-off | met |
-| Hold at FF, extracted | no violation | +4.6 ps in func and shift | sign-off | met |
-| Scan shift at 100 MHz | no violation | setup +5,548.6 ps at SS, hold +4.6 ps at FF; paths from `scan_en` +95.8 ps setup, +51.1 ps hold (21,729 endpoints) | sign-off; `scripts/scan_enable_timing.tcl` | met |
-| Insertion delay | at most 350 ps | 336.1 ps at SS, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
-| Skew | at most 80 ps | 61.5 ps at SS, 53.2 ps at FF | `scripts/clock_report.tcl` | met |
-| Macro clock pins | within 40 ps of their read registers | within 16.4 ps at SS, 12.8 ps at FF | `scripts/clock_report.tcl` | met |
-| SLVT share | at most 35% | 0.4% (713 of 168,212 logic cells, taps and fill aside) | `scripts/vt_leakage.tcl` | met |
-| RVT share | at least 30% | 86.4% (145,325); LVT 13.2% (22,174) | `scripts/vt_leakage.tcl` | met |
-| Typical-corner leakage | recorded at first closure and hand-off | 0.9608 mW at hand-off (cells 0.0585 mW, macros 0.9023 mW, an estimate from typical-only views); 1.0429 mW at first closure (layout-4) | `scripts/vt_leakage.tcl` | recorded |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +9.2 ps (func); egress outputs +18.9 ps | sign-off | met |
+| Hold at FF, extracted | no violation | +10.2 ps in func and shift | sign-off | met |
+| Scan shift at 100 MHz | no violation | setup +5,545.5 ps at SS, hold +10.2 ps at FF | sign-off | met |
+| Paths from `scan_en` at the shift period | no violation; every SE pin within 1 ns of the port (implementation plan) | setup +4,480.2 ps at SS and +4,960.1 ps at FF, hold +314.9 ps at SS and +144.9 ps at FF (21,719 endpoints); latest SE arrival 1,311.9 ps at SS, 904.6 ps at FF | `scripts/scan_enable_timing.tcl` at SS and FF | timing met; the 1 ns bound missed at SS, see below |
+| Insertion delay | at most 350 ps | 338.3 ps at SS, 250.1 ps at FF, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
+| Skew | at most 80 ps | 61.9 ps at SS, 53.0 ps at FF | `scripts/clock_report.tcl` | met |
+| Macro clock pins | within 40 ps of their read registers | within 25.3 ps at SS, 24.2 ps at FF | `scripts/clock_report.tcl` | met |
+| SLVT share | at most 35% | 0.4% (696 of 165,389 logic cells, taps and fill aside) | `scripts/vt_leakage.tcl` | met |
+| RVT share | at least 30% | 86.1% (142,478); LVT 13.4% (22,215) | `scripts/vt_leakage.tcl` | met |
+| Typical-corner leakage | recorded at first closure and hand-off | 0.9601 mW (cells 0.0578 mW, macros 0.9023 mW, an estimate from typical-only views); release 1.0 0.9608 mW; 1.0429 mW at first closure (layout-4) | `scripts/vt_leakage.tcl` | recorded |
 | Outline | aspect 1.2, frozen at RTL freeze | die 218.538 x 261.360 um (57,117.1 um2), core aspect 1.1999 | sign-off goal; `scripts/check_floorplan.tcl` | met |
-| Utilization | 54% at the start | 53.30% after the floorplan, 54.75% routed | `scripts/check_floorplan.tcl`; sign-off | met |
+| Utilization | 54% at the start | 53.30% after the floorplan, 54.55% routed | `scripts/check_floorplan.tcl`; sign-off | met |
 | Pin sides | clock and reset southwest, ingress west, egress north | as specified, scan pins south | `scripts/check_floorplan.tcl` | met |
 | Signal layers | M1 to M7, M8 and M9 power | signal wires on M2 to M7, none above M7; supply pins on M9 | sign-off `routing` | met |
 | Static IR drop | 3% per rail, 4 mW a bank, 2 mW a register file | VDD 2.02%, VSS 1.34%, fed over the ten M9 pin straps of each net, 138.8 mW on the workload (macro power an estimate) | sign-off | met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst slew 0.3152 ns against 0.32 ns | sign-off | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst slew 0.3193 ns against 0.32 ns | sign-off | met |
 | Full scan | every register on a chain | 16 chains, 20,869 flops (1,304 or 1,305 a chain); shift simulation passes on the final netlist | `scripts/scan_shift.sh` | met |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged (91,676 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
-| Cell count | about 52,000, an estimate | 155,852 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
-| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (29 checks), every script passes; with the release bars `SIGNOFF PASS` (29 checks) | release-1 | met |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged (91,643 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
+| Cell count | about 52,000, an estimate | 155,850 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
+| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (27 checks; `lock` and `record` not applicable outside the release checkout); at a90d8ad every script passed; at ef55e8d `scan-enable` fails on the 1 ns bound | layout-11 | sign-off met; one project script fails |
 
 ## Closed and open
 
-Closed in release 1.0: every target above but the cell count, with the Vt
-mix met. The first timing closure was run layout-4 (commit 5f6c38d); the
+Closed in release 1.0 (run release-1): every target of the table but the
+cell count and the `scan_en` row, which release 1.0 checked for setup at SS
+only, with the Vt mix met. The first timing closure was run layout-4 (commit 5f6c38d); the
 clock targets were first met together in run layout-10, with a tree built
 by script (`flow/scripts/clock_top.tcl`).
 
-Since release 1.0 the flow has changed in three places, each judged at the
-stage where it shows; release 1.1, one `make signoff` of these changes from
-an empty build folder, has not been run yet, so none of them has been
-through sign-off:
+Since release 1.0 the flow has changed in three places. Run layout-11
+(`runs/layout-11.rst`, `make signoff` of commit a90d8ad from an empty build
+folder) took all three through extraction, the ECO and sign-off:
 
 * `scan_en` is built as a balanced tree at placement
-  (`flow/scripts/scan_enable_tree.tcl`, run place-8): every SE pin 492.9 to
-  572.3 ps after the port at SS with placement parasitics, against up to
-  5,612.9 ps through release 1.0's chain of up to 37 buffers.
+  (`flow/scripts/scan_enable_tree.tcl`). Paths from `scan_en` at the shift
+  period keep +4,480.2 ps of setup at SS and +144.9 ps of hold at FF
+  (release 1.0: +95.8 ps setup through a chain of up to 39 buffers).
 * The tree stage orders the scan chains by clock branch
-  (`flow/scripts/scan_reorder.tcl`, run grt-4). On release-1's placement the
-  global-route hold endpoints fell from 3,780 (3,310 of them scan hops
-  between branch roots) to 1,182, the hold buffers from 3,952 to 1,322 and
-  the global-route stage from 2,973 s to 1,553 s; the scan links grew from
-  60 to 100 mm.
+  (`flow/scripts/scan_reorder.tcl`): 1,156 hold endpoints and 1,408 hold
+  buffers at global route, against 3,780 and 3,952 in release 1.0.
 * The detailed router runs in single steps with larger workers in its full
-  passes (`flow/scripts/route_steps.tcl`, run route-2): 0 violations on
-  release-1's global route with a peak of 29.0 GB and no swap, against
-  47.8 GB and swap with the stock call. Its memory followed the number of
-  workers that a batch holds, which the stock call does not let the flow
-  set.
+  passes (`flow/scripts/route_steps.tcl`): 0 violations with the router's
+  peak at 31.2 GB and no swap, against 47.8 GB and swap in release 1.0.
 
 The surviving mutant of `cfu_dp_check` now rests on a proof: `make
 formal-head` proves with SymbiYosys that the head's Y is never negative, so
@@ -109,9 +108,16 @@ Open:
   20,869 pipeline flops and the twenty-bit adders of the head and three
   lanes take most of it, and three lanes is the smallest count that gives 42
   cycles a modification. The row stays in `signoff/pending`.
-* Release 1.1: the three flow changes above are judged at placement, global
-  route and detailed route only. Their timing after extraction, the ECO,
-  DRC and sign-off come with the release run.
+* Release 1.1 is not made. In run layout-11 the latest `scan_en` arrival
+  at an SE pin is 1,311.9 ps from the port at SS, over the plan's bound of
+  1 ns, which `scripts/signoff.sh` judges and fails on. The late pins are
+  the SE pins of 28 clock gates on one side leaf of the tree
+  (`scan_en_side_0`), which is not dont_touch: the flow's repair strung
+  seven BUFx24 below it and the net spans 38 x 90 um (worst slew 262 ps).
+  Setup and hold from `scan_en` pass at both corners. Why the repair
+  chained this leaf, and whether the gates moved after the tree was built,
+  was not looked into; the fix (split the clock gates' side leaves by
+  location, or keep them from the repair) is not made.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-3.rst`) and is not used; the Vt round
   sufficed. See `runs/route-3.rst` for a detailed route started again on a
@@ -154,7 +160,7 @@ KLayout, Python 3 with NumPy, ImageMagick for the pictures, and the
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | one stage of that sequence |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty (each written in a session with its corner alone), netlist, SPEF, and the SDC of each mode as timed |
 | `make vt-leakage`, `make scan-shift` | Vt shares and typical leakage; a scan shift through every chain |
-| `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, the paths from `scan_en` at the shift period, outline, pin sides and utilization, and the views check (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, the paths from `scan_en` at the shift period at SS and FF, outline, pin sides and utilization, and the views check (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
 | `signoff run signoff/brehat_cfu.toml --release --out build/signoff-release` | after `make signoff`, the release bars on the same build |
 | `scripts/stage_status.sh` | each layout stage as kept or to run, from its stamp, running none (exit 3 when one would run) |
 
