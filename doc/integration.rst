@@ -314,13 +314,9 @@ Setup and hold from ``scan_en`` pass at both corners. The test program must
 therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
 
 The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
-after the port, and the script fails on it. The late pins hang on one of
-the side leaves of the tree (``scan_en_side_0``), which stay free of
-dont_touch, and there the flow's repair has added seven BUFx24 in series.
-The last of them (``load_slew18016``, net ``net17999``) drives the SE pins
-of 28 clock gates of lane 0, lane 1 and the head, spread over 38 x 90 um,
-and the latest of these pins sees 262.2 ps of slew. At FF every SE pin
-switches within 904.6 ps.
+after the port, and the script fails on it. The late pins are the SE pins
+of 28 clock gates on one side leaf of the tree (implementation plan, Scan
+enable tree). At FF every SE pin switches within 904.6 ps.
 
 Vt shares and leakage
 ---------------------

@@ -250,8 +250,8 @@ case analysis and times every path from it (21,719 endpoints in run
 layout-11), with the 4 ns input delay of the shift mode. In run layout-11
 the worst setup slack was +4,480.2 ps at SS and the worst hold slack
 +144.9 ps at FF, so no path from ``scan_en`` fails at the shift period. The
-script fails where the setup or hold slack is negative (seen once with the
-setup bar set to 100 ps) and where an SE pin switches later than the bound
+script fails where the setup or hold slack is negative (seen once each,
+with the setup bar at 100 ps and the hold bar at 300 ps) and where an SE pin switches later than the bound
 of the scan enable tree below, which run layout-11 missed. The script
 runs in ``scripts/signoff.sh``.
 

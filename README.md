@@ -111,12 +111,10 @@ Open:
 * Release 1.1 is not made. In run layout-11 the latest `scan_en` arrival
   at an SE pin is 1,311.9 ps from the port at SS, over the plan's bound of
   1 ns, which `scripts/signoff.sh` judges and fails on. The late pins are
-  the SE pins of 28 clock gates on one side leaf of the tree
-  (`scan_en_side_0`), which is not dont_touch: the flow's repair strung
-  seven BUFx24 below it and the net spans 38 x 90 um (worst slew 262 ps).
-  Setup and hold from `scan_en` pass at both corners. Why the repair
-  chained this leaf, and whether the gates moved after the tree was built,
-  was not looked into; the fix (split the clock gates' side leaves by
+  the SE pins of 28 clock gates on one side leaf of the tree, which the
+  flow's repair chained (`doc/plan.rst`, Scan enable tree). Setup and hold
+  from `scan_en` pass at both corners. Why the repair chained this leaf
+  was not looked into, and the fix (split the clock gates' side leaves by
   location, or keep them from the repair) is not made.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-3.rst`) and is not used; the Vt round
