@@ -126,6 +126,9 @@ def measure(seed, draw):
 
 # Drift over repeated pairs
 
+DRIFT_KINDS = ("dense", "small", "one entry", "zero")
+
+
 def drift_factor(rng):
     """Diagonals 0.5 to 0.9, off-diagonal entries up to 0.15."""
     lower = np.diag(rng.uniform(0.5, 0.9, SIZE)).astype(complex)
@@ -133,24 +136,44 @@ def drift_factor(rng):
     return arith.factor_from_matrix(lower + np.tril(off, -1))
 
 
-def drift_vector(rng, gram):
+def drift_values(rng, kind):
+    """x of one pair: complex normal with an RMS of 0.05 to 0.5 (dense) or 0.005 to 0.05 (small)
+    an entry, one entry of magnitude up to 0.5 (one entry), or zero."""
+    if kind == "dense":
+        return rng.uniform(0.05, 0.5) * matrices.complex_normal(rng, SIZE)
+    if kind == "small":
+        return rng.uniform(0.005, 0.05) * matrices.complex_normal(rng, SIZE)
+    values = np.zeros(SIZE, dtype=complex)
+    if kind == "one entry":
+        values[rng.integers(SIZE)] = rng.uniform(0.0, 0.5) * random_phase(rng)
+    return values
+
+
+def drift_vector(rng, gram, kind):
     while True:
-        x = arith.vector_from_array(rng.uniform(0.05, 0.5) * matrices.complex_normal(rng, SIZE))
+        x = arith.vector_from_array(drift_values(rng, kind))
         xs = matrices.vector_to_array(x)
         diagonal = np.diag(gram).real + np.abs(xs) ** 2
         if range_check.parts_within(xs) and np.max(diagonal) < range_check.DIAGONAL_LIMIT:
             return x
 
 
-def drift(seed, index, pairs):
-    """Pairs with y = x on one factor, so that L L^H should stay at A."""
+def drift(seed, index, pairs, kind):
+    """Pairs with y = x on one factor, so that L L^H should stay at A.
+
+    Factor n comes from default_rng([seed, 1, n]) for every kind; the dense
+    vectors follow from the same generator, and those of the other kinds from
+    default_rng([seed, 1, n, kind]), kind 1 to 3 in the order of DRIFT_KINDS.
+    """
     rng = np.random.default_rng([seed, 1, index])
     factor = drift_factor(rng)
+    if kind != "dense":
+        rng = np.random.default_rng([seed, 1, index, DRIFT_KINDS.index(kind)])
     lower = matrices.to_array(factor)
     gram = lower @ lower.conj().T
     marks = {}
     for count in range(1, pairs + 1):
-        x = drift_vector(rng, gram)
+        x = drift_vector(rng, gram, kind)
         factor, code = arith.pair(factor, x, x)
         if code != arith.FACTOR:
             return marks, (count, code)
@@ -198,26 +221,38 @@ def report_draws(results, seed):
 
 
 def report_drift(runs, seed, pairs):
-    print("drift: %d factors of %d pairs with y = x, seed %d, generator default_rng([%d, 1, factor])"
-          % (len(runs), pairs, seed, seed))
-    for index, (marks, stop) in enumerate(runs):
-        if stop:
-            print("  factor %d stopped at pair %d with code %d" % (index, stop[0], stop[1]))
-    rates = [marks[max(marks)][0] / max(marks) for marks, _ in runs if marks]
-    lowest = [marks[max(marks)][1] / max(marks) for marks, _ in runs if marks]
-    print("  mean Gram diagonal change per pair (LSB): %.2f over all factors, %.2f to %.2f by factor"
-          % (np.mean(rates), min(rates), max(rates)))
-    print("  lowest Gram diagonal entry, change per pair (LSB): %.2f to %.2f by factor" % (min(lowest), max(lowest)))
-    for mark in sorted({m for marks, _ in runs for m in marks}):
-        values = [marks[mark] for marks, _ in runs if mark in marks]
-        print("  after %4d pairs: mean diagonal change %.1f, lowest diagonal change %.1f, largest |L L^H - A| %.1f (LSB, worst factor)"
-              % (mark, np.mean([v[0] for v in values]), min(v[1] for v in values), max(v[2] for v in values)))
+    """runs: {kind: [(marks, stop) by factor]}"""
+    print("drift: %d factors of %d pairs with y = x for each kind of x, seed %d, factor n from default_rng([%d, 1, n])"
+          % (len(runs[DRIFT_KINDS[0]]), pairs, seed, seed))
+    summary = []
+    for kind in DRIFT_KINDS:
+        print("kind %s:" % kind)
+        for index, (marks, stop) in enumerate(runs[kind]):
+            if stop:
+                print("  factor %d stopped at pair %d with code %d" % (index, stop[0], stop[1]))
+        done = [marks for marks, _ in runs[kind] if marks]
+        rates = [-marks[max(marks)][0] / max(marks) for marks in done]
+        lowest = [-marks[max(marks)][1] / max(marks) for marks in done]
+        print("  fall of the mean Gram diagonal per pair (LSB): %.2f over all factors, %.2f to %.2f by factor"
+              % (np.mean(rates), min(rates), max(rates)))
+        print("  fall of the lowest Gram diagonal entry per pair (LSB): %.2f to %.2f by factor"
+              % (min(lowest), max(lowest)))
+        for mark in sorted({m for marks in done for m in marks}):
+            values = [marks[mark] for marks in done if mark in marks]
+            print("  after %4d pairs: mean diagonal change %.1f, lowest diagonal change %.1f, "
+                  "largest |L L^H - A| %.1f (LSB, worst factor)"
+                  % (mark, np.mean([v[0] for v in values]), min(v[1] for v in values), max(v[2] for v in values)))
+        summary.append((kind, np.mean(rates), max(rates), max(lowest)))
+    print("drift over all kinds: mean diagonal fall %.2f to %.2f LSB a pair by kind (largest %s), "
+          "largest by factor %.2f; lowest entry fall up to %.2f LSB a pair"
+          % (min(s[1] for s in summary), max(s[1] for s in summary), max(summary, key=lambda s: s[1])[0],
+             max(s[2] for s in summary), max(s[3] for s in summary)))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--draws", type=int, default=6000)
-    parser.add_argument("--factors", type=int, default=8)
+    parser.add_argument("--factors", type=int, default=32)
     parser.add_argument("--pairs", type=int, default=250, help="pairs on each factor of the drift run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="processes; the figures do not depend on it")
@@ -225,7 +260,9 @@ def main():
 
     with Pool(args.jobs) as pool:
         results = pool.starmap(measure, [(args.seed, draw) for draw in range(args.draws)], chunksize=8)
-        runs = pool.starmap(drift, [(args.seed, index, args.pairs) for index in range(args.factors)])
+        jobs = [(args.seed, index, args.pairs, kind) for kind in DRIFT_KINDS for index in range(args.factors)]
+        flat = pool.starmap(drift, jobs)
+    runs = {kind: [run for job, run in zip(jobs, flat) if job[3] == kind] for kind in DRIFT_KINDS}
     report_draws(results, args.seed)
     report_drift(runs, args.seed, args.pairs)
 
