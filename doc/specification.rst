@@ -290,16 +290,46 @@ worst values and percentiles seen in these draws, not bounds.
 
 Errors do not cancel from pair to pair. Every micro-rotation shift and the
 K_c scaling floor, and only the write-back rounds, so the errors share one
-sign, and the truncating shifts lower the Gram diagonal by about 1.0 LSB a
-pair on average. Software therefore loads a factor again from a fresh
-decomposition after as many pairs as its tolerance allows. In the same run
-``model/accuracy.py`` applied 250 pairs with y = x, which leave A
-unchanged, to each of 8 factors with diagonals of 0.5 to 0.9 and
-off-diagonal entries up to 0.15 (factor n from ``default_rng([1, 1, n])``,
-x complex normal with an RMS of 0.05 to 0.5 an entry). The mean of the Gram
-diagonal fell by 1.04 LSB a pair (0.98 to 1.10 by factor), and the lowest
-diagonal entry of each factor by 1.20 to 1.60 LSB a pair. After 40 pairs
-L L^H was up to 72 LSB from A, and after 250 pairs up to 400 LSB.
+sign, and the truncating shifts lower the Gram diagonal by 1.0 to 1.8 LSB a
+pair on average (up to 2.1 on a single factor), and its lowest entry by up
+to 3.4 LSB a pair, the most when x and y are small or zero. Software
+therefore loads a factor again from a fresh decomposition before the drift
+at the largest rate exceeds its tolerance: at that rate L L^H came up to
+147 LSB from A after 40 pairs and up to 855 LSB after 250 pairs.
+
+These drift figures were measured with ``model/accuracy.py`` at commit
+cfcc2f0 (``python3 model/accuracy.py --jobs 12``; the figures do not
+depend on ``--jobs``). It applied 250 pairs with y = x, which leave A
+unchanged, to each of 32 factors with diagonals of 0.5 to 0.9 and
+off-diagonal entries up to 0.15 (factor n from ``default_rng([1, 1, n])``),
+once for each of four kinds of x. The dense vectors come from the factor's
+own generator, and those of kind k = 1 to 3 in the table's order from
+``default_rng([1, 1, n, k])``. The figures are in LSB of Q1.14 and are the
+worst values seen on these factors, not bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (= y) of each pair
+     - Fall of the mean Gram diagonal per pair: all factors (by factor)
+     - Fall of the lowest diagonal entry per pair, by factor
+     - Largest entry of L L^H - A after 40 and 250 pairs
+   * - dense: complex normal, RMS 0.05 to 0.5 an entry
+     - 1.05 (0.97 to 1.13)
+     - 1.20 to 1.61
+     - 79.9 and 403.0
+   * - small: complex normal, RMS 0.005 to 0.05 an entry
+     - 1.27 (1.12 to 1.42)
+     - 1.55 to 2.21
+     - 93.6 and 553.3
+   * - one entry: a single entry of magnitude up to 0.5 in a random row
+     - 1.67 (1.45 to 1.90)
+     - 1.99 to 3.10
+     - 124.5 and 774.4
+   * - zero: x = y = 0
+     - 1.83 (1.58 to 2.13)
+     - 2.70 to 3.42
+     - 146.9 and 854.9
 
 An overflow can make a later check meaningless. The range-extension case
 L_kk = 1, y_k = 0.995, L_ik = 1.2, y_i = -1.2, L_ii = 1 (i = k + 1) is

@@ -115,7 +115,8 @@ Open:
   flow's repair chained (`doc/plan.rst`, Scan enable tree). Setup and hold
   from `scan_en` pass at both corners. Why the repair chained this leaf
   was not looked into, and the fix (split the clock gates' side leaves by
-  location, or keep them from the repair) is not made.
+  location, or keep them from the repair) is not made. The miss stands in
+  `signoff/pending` as `scan_enable_arrival`.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-3.rst`) and is not used; the Vt round
   sufficed. See `runs/route-3.rst` for a detailed route started again on a
