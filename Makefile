@@ -154,7 +154,7 @@ STAGE        := scripts/stage.sh
 SDC          := flow/constraints/brehat_cfu.sdc
 PLACE_INPUTS := $(RTL_FILES) flow/config.mk $(SDC) scripts/unit_area.py \
 	$(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl macro_place.tcl macro_check.tcl \
-	pdn.tcl scan_stitch.tcl pins.tcl scan_enable_tree.tcl place_repair.tcl synth_keep.tcl report_place.tcl supply_grid.tcl vt_shares.tcl)
+	pdn.tcl scan_stitch.tcl pins.tcl scan_enable_tree.tcl scan_enable_groups.tcl place_repair.tcl synth_keep.tcl report_place.tcl supply_grid.tcl vt_shares.tcl)
 CTS_MK       := flow/config.mk flow/cts.mk
 LAYOUT_MK    := $(CTS_MK) flow/route.mk
 
@@ -167,7 +167,7 @@ placed: flow-home
 cts: flow-home
 	$(STAGE) $(notdir $(CTS_BUILD))-cts $(CTS_RESULTS)/4_cts.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 		$(RESULTS)/scan_chains.txt $(CTS_MK) $(SDC) flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
-		flow/scripts/scan_reorder.tcl $(wildcard flow/scripts/clock_*.tcl) -- \
+		flow/scripts/scan_reorder.tcl flow/scripts/scan_enable_groups.tcl $(wildcard flow/scripts/clock_*.tcl) -- \
 		bash -c 'mkdir -p $(CTS_RESULTS) && cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/ && \
 		cp $(RESULTS)/scan_chains.txt $(CTS_RESULTS)/scan_chains_placed.txt && \
 		$(CTS_ORFS) do-cts'

@@ -53,38 +53,7 @@ if {$macro_pins != 9} {
 # split began above 32, slewed its clock pins to 63 ps at the typical corner
 # in its strongest master, ICGx5 in SLVT (write buffer entries; trial
 # layout-10a's tree), against sign-off's 60 ps.
-proc split_sinks {sinks parts} {
-  if {$parts == 1} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set first_parts [expr {$parts / 2}]
-  set cut [expr {round([llength $sorted] * double($first_parts) / $parts)}]
-  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
-    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]
-}
-
-proc split_wide {parts limit} {
-  set result {}
-  while {[llength $parts]} {
-    set part [lindex $parts 0]
-    set parts [lrange $parts 1 end]
-    set xs [lmap sink $part {lindex $sink 1}]
-    set ys [lmap sink $part {lindex $sink 2}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $limit && [llength $part] > 1} {
-      lappend parts {*}[split_sinks $part 2]
-    } else {
-      lappend result $part
-    }
-  }
-  return $result
-}
+source $::env(BREHAT_ROOT)/flow/scripts/scan_enable_groups.tcl
 
 set group_size 24
 set split_above 24
@@ -137,6 +106,57 @@ foreach gate $gates {
   }
 }
 puts "Clock gate clones: $clones"
+
+# Scan enable below the side leaves
+# The clones share the SE net of their gate, which is a side leaf of the
+# scan enable tree (scan_enable_tree.tcl), so a side leaf now reaches gates
+# all over the die. Left to repair_design below, one side leaf with 676 SE
+# pins over 210 x 245 um became a chain of BUFx24, whose last buffer drove
+# 28 of them and switched its latest SE pin 1,311.9 ps after the port at SS
+# (run layout-11), against the plan's 1 ns. Each side leaf with more than
+# 16 gates therefore gets a tree of its own, built as at placement: groups of
+# at most 12 SE pins, any group wider than 40 um halved again, each with a
+# BUFx12f at its centroid, and BUFx16f branches of at most 8 up to the side
+# leaf's buffer. The new nets hold clock gates and tree buffers only and are
+# dont_touch like the rest of the tree; the side leaf's own net, with the
+# macro enable logic on it, stays free.
+set side_leaf [master_of BUFx12f_ASAP7_75t_R]
+set side_branch [master_of BUFx16f_ASAP7_75t_R]
+set side_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^scan_en_side_([0-9]+)$} [$net getName] -> index]} {
+    lappend side_nets [list $index $net]
+  }
+}
+foreach side [lsort -integer -index 0 $side_nets] {
+  lassign $side index net
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] \
+        && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] <= 16} {
+    continue
+  }
+  set sinks [lmap iterm $pins {scan_enable_sink $iterm}]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  set drivers [buffer_groups $sinks 12 $side_leaf side${index}_leaf 1 $span_limit]
+  set leaves [llength $drivers]
+  set level 1
+  while {[llength $drivers] > 8} {
+    set drivers [buffer_groups $drivers 8 $side_branch side${index}_branch$level 1]
+    incr level
+  }
+  foreach driver $drivers {
+    [lindex $driver 0] connect $net
+  }
+  puts "Scan enable below side leaf $index: [llength $pins] clock gate SE pins on $leaves leaves,\
+    [expr {$level - 1}] branch levels, [llength $drivers] inputs on [$net getName]"
+}
 
 # Enable nets
 # Each split gate's enable now fans out to its clones across the die, so the

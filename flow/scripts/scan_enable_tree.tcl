@@ -48,17 +48,10 @@ if {$scan_flops == 0 || [llength $flop_pins] != $scan_flops} {
   utl::error FLW 962 "scan_en reaches [llength $flop_pins] SE pins of $scan_flops scan flops"
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source $::env(BREHAT_ROOT)/flow/scripts/scan_enable_groups.tcl
 
-proc sink {iterm} {
-  concat [centre [$iterm getInst]] [list $iterm]
-}
-
-set flop_sinks [lmap iterm $flop_pins {sink $iterm}]
-set other_sinks [lmap iterm $other_pins {sink $iterm}]
+set flop_sinks [lmap iterm $flop_pins {scan_enable_sink $iterm}]
+set other_sinks [lmap iterm $other_pins {scan_enable_sink $iterm}]
 
 # Old buffers out
 foreach iterm [concat $flop_pins $other_pins] {
@@ -77,70 +70,12 @@ foreach inst $old_buffers {
   odb::dbInst_destroy $inst
 }
 
-# Groups by recursive bisection, each cut across the wider side
-proc split_sinks {sinks parts} {
-  if {$parts <= 1} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set first_parts [expr {$parts / 2}]
-  set cut [expr {round([llength $sorted] * double($first_parts) / $parts)}]
-  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
-    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]
-}
-
-# One buffer for each group, at the group's centroid, driving the group
-proc buffer_groups {sinks size master level keep} {
-  set block [ord::get_db_block]
-  set parts [expr {max(1, int(ceil([llength $sinks] / double($size))))}]
-  set drivers {}
-  set index 0
-  set sizes {}
-  foreach group [split_sinks $sinks $parts] {
-    lappend sizes [llength $group]
-    set name scan_en_${level}_$index
-    set buffer [odb::dbInst_create $block $master ${name}_buf]
-    set net [odb::dbNet_create $block $name]
-    set x 0
-    set y 0
-    foreach member $group {
-      lassign $member member_x member_y iterm
-      incr x $member_x
-      incr y $member_y
-      $iterm connect $net
-    }
-    set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
-    set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    $net setDoNotTouch $keep
-    lappend drivers [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] \
-      [$buffer findITerm A]]
-    incr index
-  }
-  puts [format "Scan enable tree: %-8s %4d x %s, %d to %d loads each" $level $parts [$master getName] \
-    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
-  return $drivers
-}
-
-proc master_of {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 963 "no master $name"
-  }
-  return $master
-}
-
 # Leaves
 # The clock gates and the macro enable logic take leaves of their own whose
 # nets stay free, because the tree stage clones clock gates onto the same SE
 # net and setup repair may clone a gate, and odb refuses either on a
-# dont_touch net.
+# dont_touch net. Once the clones are made, the tree stage builds a tree of
+# its own for the clock gates' SE pins below each side leaf (cts.tcl).
 set leaf [master_of BUFx12f_ASAP7_75t_R]
 set branch [master_of BUFx16f_ASAP7_75t_R]
 set drivers [buffer_groups $flop_sinks 40 $leaf leaf 1]
@@ -166,9 +101,9 @@ while {[llength $drivers] > 1} {
 # would, and repeaters at most 60 um apart keep the slew at the root's input
 # well inside the library's 320 ps.
 set core [$block getCoreArea]
-lassign [centre $port] x y
+lassign [scan_enable_centre $port] x y
 set y [expr {max($y, [$core yMin] + [$branch getHeight] / 2)}]
-lassign [lindex $drivers 0] root_x root_y root_input
+lassign [lindex $drivers 0] root_input root_x root_y
 set segment [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
 set repeaters [expr {max(0, int(ceil((abs($root_x - $x) + abs($root_y - $y)) / double($segment))) - 1)}]
 set net $port_net
