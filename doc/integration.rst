@@ -316,7 +316,11 @@ therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
 The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
 after the port, and the script fails on it. The late pins are the SE pins
 of 28 clock gates on one side leaf of the tree (implementation plan, Scan
-enable tree). At FF every SE pin switches within 904.6 ps.
+enable tree). At FF every SE pin switches within 904.6 ps. The flow now
+gives those pins a tree of their own; on the final database of run
+layout-12, which has had no full sign-off run, every SE pin switches within
+752.2 ps at SS and 481.3 ps at FF, with setup +5,079.1 ps and hold
++151.6 ps at FF from ``scan_en``.
 
 Vt shares and leakage
 ---------------------

@@ -409,8 +409,22 @@ that neither the resizer's repair nor the timing repair buffers or resizes
 them again. The ten side leaves stay free, because the tree stage clones
 clock gates onto the SE net of the original gate, and timing repair may
 clone a macro enable gate. OpenDB refuses to connect a pin to a dont_touch
-net, so either would stop the flow there. The later stages leave the
-dont_touch nets alone for these reasons:
+net, so either would stop the flow there.
+
+The clones spread a side leaf's gates over the die: in the tree stage of
+run layout-11, 676 clock gate SE pins over 210 x 245 um hung on
+``scan_en_side_0``. Left free, that net was buffered by the tree stage's
+``repair_design`` as a chain of seven BUFx24 in series, the last of which
+drove 28 gates over 38 x 90 um. So once the clones are made, the tree stage
+(``flow/scripts/cts.tcl``) gives the clock gates' SE pins of each side leaf
+with more than 16 gates a tree of their own, built as above: leaves of at
+most 12 pins, any leaf wider than 40 um (half perimeter) halved again, each
+a BUFx12f at its centroid, and BUFx16f branches of at most 8 up to the side
+leaf's buffer. Their nets are dont_touch; the side leaves' own nets, with
+the macro enable logic, stay free. In run layout-12 that gave 99 leaves
+under 13 and 2 branches below ``scan_en_side_0``, 7 leaves below
+``scan_en_side_8`` and 6 below ``scan_en_side_9``, and 742 buffers on the
+tree. The later stages leave the dont_touch nets alone for these reasons:
 
 * ``repair_design``, in the tree stage, at global route and in the ECO,
   skips a dont_touch net entirely.
@@ -425,19 +439,33 @@ A tree buffer can still change master in the ECO's Vt and slew swaps,
 since only the nets, not the instances, are dont_touch. A slew or
 capacitance miss on a tree net would not be repaired by the flow.
 
-After route the 1 ns target is missed. On the final database of run
-layout-11, with extracted parasitics, ``scripts/scan_enable_timing.tcl``
-(commit 5485b3d) counted 632 buffers on the tree (531 BUFx12f, 83 BUFx16f
-and 18 BUFx24, all RVT) and 9 to 16 of them between the port and an SE pin.
-The 21,710 SE pins switch between 445.2 and 1,311.9 ps after the port at SS
-(366.5 ps at the earliest) and between 253.8 and 904.6 ps at FF. The late
-pins are below the side leaf ``scan_en_side_0``. Because that net is free,
-the flow's repair has put seven BUFx24 in series below it, and the last of
-them (``load_slew18016``, net ``net17999``) drives the SE pins of 28 clock
-gates of lane 0, lane 1 and the head, spread over 38 x 90 um. The slew at
-those pins reaches 262.2 ps, the worst on the tree. Setup and hold from
-``scan_en`` pass at both corners all the same (Timing exceptions), so the
-shift mode still meets timing, but the target itself is not met.
+After route the 1 ns target is met on the final database of run layout-12,
+which has these subtrees, and was missed on that of run layout-11, which
+had the chain. ``scripts/scan_enable_timing.tcl`` gave, with extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - layout-11 (commit 5485b3d's script)
+     - layout-12 (commit 0d9439a's script)
+   * - buffers on the tree / between the port and an SE pin
+     - 632 (531 BUFx12f, 83 BUFx16f, 18 BUFx24) / 9 to 16
+     - 742 (644 BUFx12f, 98 BUFx16f) / 9 to 12
+   * - SE pins (21,710) switch after the port, SS
+     - 445.2 to 1,311.9 ps
+     - 453.6 to 752.2 ps
+   * - the same at FF
+     - 253.8 to 904.6 ps
+     - 260.7 to 481.3 ps
+   * - worst slew on the tree, SS
+     - 262.2 ps, at the 28 gates below the chain
+     - 178.5 ps, at a first-level branch input below ``scan_en_side_0``
+
+All tree buffers are RVT. Setup and hold from ``scan_en`` pass at both
+corners in both runs (Timing exceptions). Layout-12 has not had a full
+sign-off run, so the 1 ns target stands as met on its final database only.
 
 Power
 -----

@@ -390,6 +390,22 @@ the sign-off run's KLayout deck.
      - 22,221.7
      - ``layout-11.rst``
 
+   * - layout-12
+     - cf8beca (route to views and scripts at 0d9439a)
+     - hand-off views, with the clock gates' scan enable in trees of its
+       own below the side leaves; placement as layout-11's, tree and
+       global route in a second checkout, taken over by ``STAGE_ADOPT``;
+       sign-off's timing group (8 checks) and every project script of
+       ``scripts/signoff.sh`` passed, latest SE arrival 752.2 ps at SS;
+       no full sign-off run
+     - +7.1 (sign-off, timing group)
+     - +13.8 (sign-off, timing group)
+     - 0
+     - 0 violations in detailed route; sign-off's drc not run
+     - 165,485
+     - not measured
+     - ``layout-12.rst``
+
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-11),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 

@@ -33,9 +33,13 @@ the first full run to pass, whose stages had the same inputs; the views'
 LEF, Liberty, netlist and SDC files have the digests of layout-10's. The RTL
 is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
 
-Main no longer builds release 1.0's layout. Since the three flow changes
-under Closed and open it builds that of run layout-11, which the table
-below reports and `runs/signoff.csv` records; release 1.1 is not made.
+Main no longer builds release 1.0's layout, nor, since commit cf8beca,
+that of run layout-11, which the table below reports and
+`runs/signoff.csv` records (layout-11 builds from commit 49adf99). Main
+builds that of run layout-12 (`runs/layout-12.rst`), whose tree stage gives
+the clock gates' scan enable a tree of its own. Layout-12 was built through
+the hand-off views and timed, but has had no full sign-off run, so release
+1.1 is not made.
 
 ## Targets
 
@@ -54,7 +58,7 @@ at commit 3301af2.
 | Setup at SS, 941 ps, 5% OCV, extracted | no violation | +9.2 ps (func); egress outputs +18.9 ps | sign-off | met |
 | Hold at FF, extracted | no violation | +10.2 ps in func and shift | sign-off | met |
 | Scan shift at 100 MHz | no violation | setup +5,545.5 ps at SS, hold +10.2 ps at FF | sign-off | met |
-| Paths from `scan_en` at the shift period | no violation; every SE pin within 1 ns of the port (implementation plan) | setup +4,480.2 ps at SS and +4,960.1 ps at FF, hold +314.9 ps at SS and +144.9 ps at FF (21,719 endpoints); latest SE arrival 1,311.9 ps at SS, 904.6 ps at FF | `scripts/scan_enable_timing.tcl` at SS and FF | timing met; the 1 ns bound missed at SS, see below |
+| Paths from `scan_en` at the shift period | no violation; every SE pin within 1 ns of the port (implementation plan) | setup +4,480.2 ps at SS and +4,960.1 ps at FF, hold +314.9 ps at SS and +144.9 ps at FF (21,719 endpoints); latest SE arrival 1,311.9 ps at SS, 904.6 ps at FF. Layout-12, not signed off: latest SE arrival 752.2 ps at SS, 481.3 ps at FF | `scripts/scan_enable_timing.tcl` at SS and FF | timing met; the 1 ns bound missed at SS on layout-11, met on layout-12, see below |
 | Insertion delay | at most 350 ps | 338.3 ps at SS, 250.1 ps at FF, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
 | Skew | at most 80 ps | 61.9 ps at SS, 53.0 ps at FF | `scripts/clock_report.tcl` | met |
 | Macro clock pins | within 40 ps of their read registers | within 25.3 ps at SS, 24.2 ps at FF | `scripts/clock_report.tcl` | met |
@@ -110,13 +114,16 @@ Open:
   cycles a modification. The row stays in `signoff/pending`.
 * Release 1.1 is not made. In run layout-11 the latest `scan_en` arrival
   at an SE pin is 1,311.9 ps from the port at SS, over the plan's bound of
-  1 ns, which `scripts/signoff.sh` judges and fails on. The late pins are
-  the SE pins of 28 clock gates on one side leaf of the tree, which the
-  flow's repair chained (`doc/plan.rst`, Scan enable tree). Setup and hold
-  from `scan_en` pass at both corners. Why the repair chained this leaf
-  was not looked into, and the fix (split the clock gates' side leaves by
-  location, or keep them from the repair) is not made. The miss stands in
-  `signoff/pending` as `scan_enable_arrival`.
+  1 ns, which `scripts/signoff.sh` judges and fails on. The late pins were
+  the SE pins of 28 clock gates below one side leaf of the tree, which the
+  tree stage's repair had chained once the gate clones spread that leaf
+  over the die. The tree stage now gives those SE pins a tree of their own
+  (`doc/plan.rst`, Scan enable tree). On the final database of run
+  layout-12 the latest arrival is 752.2 ps at SS, and
+  `scripts/signoff.sh --scripts-only` passes there, but the `signoff`
+  command has judged only that layout's timing (`runs/layout-12.rst`). The
+  miss stands in `signoff/pending` as `scan_enable_arrival` until a full
+  sign-off run of main's layout passes.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-3.rst`) and is not used; the Vt round
   sufficed. See `runs/route-3.rst` for a detailed route started again on a
