@@ -39,7 +39,7 @@ digits of each database's SHA-256.
      - 2,831
      - overflow 0 (M2 46.63%, M3 49.57%), 1,195,678 um; 1,156 hold
        endpoints, 1,408 hold buffers (repair_timing 1,364 s); setup
-       +16 ps after repair; 5_1_grt.odb c7ddb9ce7f03deca
+       +0.016 ps after repair; 5_1_grt.odb c7ddb9ce7f03deca
    * - detailed route (12 threads)
      - 8,311
      - violations after each step 24,950, 4,379, 3,776, 106, 4, 0;

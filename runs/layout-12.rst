@@ -24,7 +24,8 @@ How it was built
   and gave ``3_place.odb``, ``3_place.sdc`` and ``scan_chains.txt`` with
   the digests of layout-11's (3_place.odb f80fc6f240c68f67).
 * Tree stage and global route: ``make cts`` and ``make grt`` at cf8beca in
-  that second checkout, on layout-11's placement.
+  a third checkout, whose build folder held a copy of layout-11's
+  placement results (the same digests).
 * Detailed route, ECO, final database and views: ``make route``, ``make
   eco``, ``make final`` and ``make views`` in the main checkout at 0d9439a,
   whose changes since cf8beca touch no stage's input. The placement, tree
@@ -33,8 +34,9 @@ How it was built
   from the same inputs elsewhere; only the checkout's path in the stage's
   command differed.
 
-Sign-off (``scripts/signoff.sh``, the ``signoff`` command and the project's
-scripts) was not run on this layout in this run; see Not checked.
+The full sign-off of ``make signoff`` (``scripts/signoff.sh``) was not run
+on this layout. The ``signoff`` command's timing group and the project's
+scripts were (Timing sign-off and the project's scripts); see Not checked.
 
 Stages
 ------
@@ -63,7 +65,7 @@ digits of each database's SHA-256.
      - 2,830
      - overflow 0, 1,198,626 um (1,195,678); 1,178 hold endpoints, 1,399
        hold buffers (1,156 and 1,408); setup +0.4 ps after repair, -0.5 ps
-       at the stage's last report (+0.016); 5_1_grt.odb 1e0cd4a382e37026
+       at the stage's last report (+0.016 ps); 5_1_grt.odb 1e0cd4a382e37026
    * - detailed route (12 threads)
      - 7,952
      - violations after each step 25,007, 4,319, 3,840, 135, 1, 0
@@ -83,7 +85,7 @@ digits of each database's SHA-256.
      - ``VIEWS PASS: 14 ports, 441 bits``; clock-to-output 972.6 ps at
        SS, 518.0 ps at FF (977.8 and 522.2)
 
-Figures in brackets are layout-11's. For the first 40 minutes of the
+Figures in brackets are layout-11's. For the first 32 minutes of the
 detailed route a ``.ci/run`` of commit 0d9439a ran beside it on the same
 machine (7 passed, ``make ci`` 2,481 s).
 
