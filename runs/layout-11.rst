@@ -1,5 +1,5 @@
 Run layout-11: main's flow from an empty build folder, with the scan_en tree, the scan order by clock branch and the router in single steps
-==========================================================================================================================================
+===========================================================================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit a90d8ad
 with an empty build folder, on a machine of 15 cores (AMD EPYC) and 47 GB
