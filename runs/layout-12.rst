@@ -212,8 +212,10 @@ layout and deck checks (bench, coverage, mutants, gate-level simulation,
 size, equivalence, structure, crossings, placement, macros, grid, routing,
 power, IR drop, DRC, LVS) were not run on this layout, so layout-12 is not
 signed off, ``runs/signoff.csv`` still holds layout-11's figures, and no
-release run was made. With this build folder kept, ``make signoff
-SIGNOFF_ARGS=--record`` in the main checkout finds every stage's stamp
-standing (``STAGE_CHECK=1``, ``scripts/stage.sh``) and runs
-``scripts/signoff.sh`` alone. The layout picture in the README is still
-layout-11's. The rerouting round of the ECO was not tried on this layout.
+release run was made. ``layout-12.png`` is the final database drawn by
+``make layout-picture`` (which writes ``doc/layout.png``) and moved beside
+this record; the README's picture is still layout-11's. With this build
+folder kept, ``make signoff SIGNOFF_ARGS=--record`` in the main checkout
+finds every stage's stamp standing (``STAGE_CHECK=1``,
+``scripts/stage.sh``) and runs ``scripts/signoff.sh`` alone. The rerouting
+round of the ECO was not tried on this layout.

@@ -114,12 +114,9 @@ Open:
   cycles a modification. The row stays in `signoff/pending`.
 * Release 1.1 is not made. In run layout-11 the latest `scan_en` arrival
   at an SE pin is 1,311.9 ps from the port at SS, over the plan's bound of
-  1 ns, which `scripts/signoff.sh` judges and fails on. The late pins were
-  the SE pins of 28 clock gates below one side leaf of the tree, which the
-  tree stage's repair had chained once the gate clones spread that leaf
-  over the die. The tree stage now gives those SE pins a tree of their own
-  (`doc/plan.rst`, Scan enable tree). On the final database of run
-  layout-12 the latest arrival is 752.2 ps at SS, and
+  1 ns, which `scripts/signoff.sh` judges and fails on. The cause and the
+  tree stage's fix are in `doc/plan.rst` (Scan enable tree). On the final
+  database of run layout-12 the latest arrival is 752.2 ps at SS, and
   `scripts/signoff.sh --scripts-only` passes there, but the `signoff`
   command has judged only that layout's timing (`runs/layout-12.rst`). The
   miss stands in `signoff/pending` as `scan_enable_arrival` until a full
