@@ -16,6 +16,7 @@ FAMILIES = ("revision", "edge", "small head")
 SMALL_DIAGONAL = 0.25
 HIGH_RATIO = 0.9
 DRIFT_MARKS = (1, 10, 40, 100, 250, 500, 1000)
+EARLY = 40
 
 
 # Input range
@@ -158,31 +159,82 @@ def drift_vector(rng, gram, kind):
             return x
 
 
-def drift(seed, index, pairs, kind):
+EDGE_KINDS = ("small", "one entry", "zero")
+EDGE_DIAGONALS = (0.5, 0.6, 0.7, 0.8, 0.85, 0.9, 0.95, 0.99)
+EDGE_PHASES = 24
+EDGE_FILL = 1.89
+EDGE_ENTRY = 0.99
+
+
+def edge_grid_size():
+    return len(EDGE_DIAGONALS) * EDGE_PHASES
+
+
+def filled_factor(diagonals, fills, phases):
+    """Row i: diagonal diagonals[i], and i off-diagonal entries of one magnitude that bring the
+    row's Gram diagonal to fills[i] (at most EDGE_ENTRY), at phases[i, j]."""
+    lower = np.diag(diagonals).astype(complex)
+    for row in range(1, SIZE):
+        magnitude = min(EDGE_ENTRY, np.sqrt(max(fills[row] - diagonals[row] ** 2, 0.0) / row))
+        lower[row, :row] = magnitude * phases[row, :row]
+    return arith.factor_from_matrix(lower)
+
+
+def edge_factor(seed, index):
+    """Factor `index` of the draw at the edge of the range.
+
+    The first edge_grid_size() factors are a grid: every diagonal d of
+    EDGE_DIAGONALS, each row's off-diagonal entries filling its Gram diagonal
+    to EDGE_FILL, all at one phase, 0 to 345 degrees in steps of 15. The rest
+    come from default_rng([seed, 2, index]): diagonals uniform in 0.5 to 0.99,
+    each row filled to a level uniform in 1.7 to EDGE_FILL, at independent
+    uniform phases.
+    """
+    if index < edge_grid_size():
+        diagonal = EDGE_DIAGONALS[index // EDGE_PHASES]
+        phase = np.exp(2j * np.pi * (index % EDGE_PHASES) / EDGE_PHASES)
+        return filled_factor(np.full(SIZE, diagonal), np.full(SIZE, EDGE_FILL),
+                             np.full((SIZE, SIZE), phase))
+    rng = np.random.default_rng([seed, 2, index])
+    return filled_factor(rng.uniform(0.5, 0.99, SIZE), rng.uniform(1.7, EDGE_FILL, SIZE),
+                         random_phase(rng, (SIZE, SIZE)))
+
+
+def drift(seed, index, pairs, kind, draw="class"):
     """Pairs with y = x on one factor, so that L L^H should stay at A.
 
-    Factor n comes from default_rng([seed, 1, n]) for every kind; the dense
-    vectors follow from the same generator, and those of the other kinds from
-    default_rng([seed, 1, n, kind]), kind 1 to 3 in the order of DRIFT_KINDS.
+    Draw "class": factor n comes from default_rng([seed, 1, n]) for every kind;
+    the dense vectors follow from the same generator, and those of the other
+    kinds from default_rng([seed, 1, n, kind]), kind 1 to 3 in the order of
+    DRIFT_KINDS. Draw "edge": factor n from edge_factor, and its vectors from
+    default_rng([seed, 2, n, kind]), kind as in DRIFT_KINDS.
+    Returns (marks, stop, smallest eigenvalue of A).
     """
-    rng = np.random.default_rng([seed, 1, index])
-    factor = drift_factor(rng)
-    if kind != "dense":
-        rng = np.random.default_rng([seed, 1, index, DRIFT_KINDS.index(kind)])
+    if draw == "class":
+        rng = np.random.default_rng([seed, 1, index])
+        factor = drift_factor(rng)
+        if kind != "dense":
+            rng = np.random.default_rng([seed, 1, index, DRIFT_KINDS.index(kind)])
+    else:
+        factor = edge_factor(seed, index)
+        rng = np.random.default_rng([seed, 2, index, DRIFT_KINDS.index(kind)])
     lower = matrices.to_array(factor)
     gram = lower @ lower.conj().T
+    smallest = float(np.linalg.eigvalsh(gram)[0])
+    if not range_check.parts_within(lower) or np.max(np.diag(gram).real) >= range_check.DIAGONAL_LIMIT:
+        raise ValueError("drift factor %d of draw %s is outside the range" % (index, draw))
     marks = {}
     for count in range(1, pairs + 1):
         x = drift_vector(rng, gram, kind)
         factor, code = arith.pair(factor, x, x)
         if code != arith.FACTOR:
-            return marks, (count, code)
+            return marks, (count, code), smallest
         if count in DRIFT_MARKS or count == pairs:
             lower = matrices.to_array(factor)
             change = (lower @ lower.conj().T - gram) * LSB
             diagonal = np.diag(change).real
             marks[count] = (float(np.mean(diagonal)), float(np.min(diagonal)), float(np.max(np.abs(change))))
-    return marks, None
+    return marks, None, smallest
 
 
 # Report
@@ -220,51 +272,80 @@ def report_draws(results, seed):
                   % (HIGH_RATIO, moderate.min(), moderate.max(), percentiles(moderate, (0.1, 50, 99.9))))
 
 
-def report_drift(runs, seed, pairs):
-    """runs: {kind: [(marks, stop) by factor]}"""
-    print("drift: %d factors of %d pairs with y = x for each kind of x, seed %d, factor n from default_rng([%d, 1, n])"
-          % (len(runs[DRIFT_KINDS[0]]), pairs, seed, seed))
+def report_drift(runs, kinds, pairs, title):
+    """runs: {kind: [(marks, stop, smallest eigenvalue of A) by factor]}"""
+    print(title)
     summary = []
-    for kind in DRIFT_KINDS:
+    for kind in kinds:
         print("kind %s:" % kind)
-        for index, (marks, stop) in enumerate(runs[kind]):
+        for index, (marks, stop, smallest) in enumerate(runs[kind]):
             if stop:
-                print("  factor %d stopped at pair %d with code %d" % (index, stop[0], stop[1]))
-        done = [marks for marks, _ in runs[kind] if marks]
+                print("  factor %d stopped at pair %d with code %d, smallest eigenvalue of A %.2e"
+                      % (index, stop[0], stop[1], smallest))
+        done = [marks for marks, stop, _ in runs[kind] if not stop]
+        print("  %d of %d factors ended every pair with FACTOR" % (len(done), len(runs[kind])))
+        if not done:
+            continue
         rates = [-marks[max(marks)][0] / max(marks) for marks in done]
         lowest = [-marks[max(marks)][1] / max(marks) for marks in done]
+        early = [-marks[EARLY][0] / EARLY for marks in done if EARLY in marks]
+        early_lowest = [-marks[EARLY][1] / EARLY for marks in done if EARLY in marks]
         print("  fall of the mean Gram diagonal per pair (LSB): %.2f over all factors, %.2f to %.2f by factor"
               % (np.mean(rates), min(rates), max(rates)))
         print("  fall of the lowest Gram diagonal entry per pair (LSB): %.2f to %.2f by factor"
               % (min(lowest), max(lowest)))
+        if early:
+            print("  over the first %d pairs: mean diagonal %.2f to %.2f, lowest entry %.2f to %.2f by factor"
+                  % (EARLY, min(early), max(early), min(early_lowest), max(early_lowest)))
         for mark in sorted({m for marks in done for m in marks}):
             values = [marks[mark] for marks in done if mark in marks]
             print("  after %4d pairs: mean diagonal change %.1f, lowest diagonal change %.1f, "
                   "largest |L L^H - A| %.1f (LSB, worst factor)"
                   % (mark, np.mean([v[0] for v in values]), min(v[1] for v in values), max(v[2] for v in values)))
-        summary.append((kind, np.mean(rates), max(rates), max(lowest)))
-    print("drift over all kinds: mean diagonal fall %.2f to %.2f LSB a pair by kind (largest %s), "
-          "largest by factor %.2f; lowest entry fall up to %.2f LSB a pair"
-          % (min(s[1] for s in summary), max(s[1] for s in summary), max(summary, key=lambda s: s[1])[0],
-             max(s[2] for s in summary), max(s[3] for s in summary)))
+        summary.append((kind, np.mean(rates), max(rates), max(lowest), early, early_lowest))
+    if summary:
+        print("drift over all kinds: mean diagonal fall %.2f to %.2f LSB a pair by kind (largest %s), "
+              "largest by factor %.2f; lowest entry fall up to %.2f LSB a pair"
+              % (min(s[1] for s in summary), max(s[1] for s in summary), max(summary, key=lambda s: s[1])[0],
+                 max(s[2] for s in summary), max(s[3] for s in summary)))
+        early = [value for s in summary for value in s[4]]
+        if early:
+            print("  over the first %d pairs: largest by factor %.2f; lowest entry fall up to %.2f LSB a pair"
+                  % (EARLY, max(early), max(value for s in summary for value in s[5])))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--draws", type=int, default=6000)
     parser.add_argument("--factors", type=int, default=32)
-    parser.add_argument("--pairs", type=int, default=250, help="pairs on each factor of the drift run")
+    parser.add_argument("--edge-random", type=int, default=64,
+                        help="factors with independent phases in the draw at the edge, after its grid")
+    parser.add_argument("--pairs", type=int, default=250, help="pairs on each factor of the drift runs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="processes; the figures do not depend on it")
     args = parser.parse_args()
 
+    edge_factors = edge_grid_size() + args.edge_random
     with Pool(args.jobs) as pool:
         results = pool.starmap(measure, [(args.seed, draw) for draw in range(args.draws)], chunksize=8)
-        jobs = [(args.seed, index, args.pairs, kind) for kind in DRIFT_KINDS for index in range(args.factors)]
+        jobs = [(args.seed, index, args.pairs, kind, "class")
+                for kind in DRIFT_KINDS for index in range(args.factors)]
+        jobs += [(args.seed, index, args.pairs, kind, "edge")
+                 for kind in EDGE_KINDS for index in range(edge_factors)]
         flat = pool.starmap(drift, jobs)
-    runs = {kind: [run for job, run in zip(jobs, flat) if job[3] == kind] for kind in DRIFT_KINDS}
+    runs = {draw: {kind: [run for job, run in zip(jobs, flat) if job[3] == kind and job[4] == draw]
+                   for kind in DRIFT_KINDS} for draw in ("class", "edge")}
     report_draws(results, args.seed)
-    report_drift(runs, args.seed, args.pairs)
+    report_drift(runs["class"], DRIFT_KINDS, args.pairs,
+                 "drift: %d factors of %d pairs with y = x for each kind of x, seed %d, factor n from "
+                 "default_rng([%d, 1, n])" % (args.factors, args.pairs, args.seed, args.seed))
+    report_drift(runs["edge"], EDGE_KINDS, args.pairs,
+                 "drift at the edge of the range: %d factors of %d pairs with y = x for each kind of x, "
+                 "seed %d: a grid of %d (diagonals %s, rows filled to %.2f, one phase in steps of %g degrees), "
+                 "then %d from default_rng([%d, 2, n])"
+                 % (edge_factors, args.pairs, args.seed, edge_grid_size(),
+                    " ".join("%g" % d for d in EDGE_DIAGONALS), EDGE_FILL, 360 / EDGE_PHASES,
+                    args.edge_random, args.seed))
 
 
 if __name__ == "__main__":
