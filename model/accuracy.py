@@ -272,8 +272,9 @@ def report_draws(results, seed):
                   % (HIGH_RATIO, moderate.min(), moderate.max(), percentiles(moderate, (0.1, 50, 99.9))))
 
 
-def report_drift(runs, kinds, pairs, title):
-    """runs: {kind: [(marks, stop, smallest eigenvalue of A) by factor]}"""
+def report_drift(runs, kinds, pairs, title, groups=()):
+    """runs: {kind: [(marks, stop, smallest eigenvalue of A) by factor]}; groups: (name, first, end)
+    ranges of factor indices whose largest figures are also given apart."""
     print(title)
     summary = []
     for kind in kinds:
@@ -302,6 +303,18 @@ def report_drift(runs, kinds, pairs, title):
             print("  after %4d pairs: mean diagonal change %.1f, lowest diagonal change %.1f, "
                   "largest |L L^H - A| %.1f (LSB, worst factor)"
                   % (mark, np.mean([v[0] for v in values]), min(v[1] for v in values), max(v[2] for v in values)))
+        for name, first, end in groups:
+            part = [marks for marks, stop, _ in runs[kind][first:end] if not stop]
+            if not part:
+                print("  %s: no factor ended every pair with FACTOR" % name)
+                continue
+            final = max(part[0])
+            worst = {mark: max(marks[mark][2] for marks in part if mark in marks) for mark in (EARLY, final)}
+            print("  %s (factors %d to %d): largest fall of the mean diagonal per pair %.2f, of the lowest entry %.2f, "
+                  "largest |L L^H - A| %s (LSB)"
+                  % (name, first, end - 1, max(-marks[final][0] / final for marks in part),
+                     max(-marks[final][1] / final for marks in part),
+                     ", ".join("%.1f after %d pairs" % (worst[m], m) for m in sorted(worst))))
         summary.append((kind, np.mean(rates), max(rates), max(lowest), early, early_lowest))
     if summary:
         print("drift over all kinds: mean diagonal fall %.2f to %.2f LSB a pair by kind (largest %s), "
@@ -345,7 +358,9 @@ def main():
                  "then %d from default_rng([%d, 2, n])"
                  % (edge_factors, args.pairs, args.seed, edge_grid_size(),
                     " ".join("%g" % d for d in EDGE_DIAGONALS), EDGE_FILL, 360 / EDGE_PHASES,
-                    args.edge_random, args.seed))
+                    args.edge_random, args.seed),
+                 (("grid, one phase", 0, edge_grid_size()),
+                  ("independent phases", edge_grid_size(), edge_factors)))
 
 
 if __name__ == "__main__":
