@@ -290,46 +290,108 @@ worst values and percentiles seen in these draws, not bounds.
 
 Errors do not cancel from pair to pair. Every micro-rotation shift and the
 K_c scaling floor, and only the write-back rounds, so the errors share one
-sign, and the truncating shifts lower the Gram diagonal by 1.0 to 1.8 LSB a
-pair on average (up to 2.1 on a single factor), and its lowest entry by up
-to 3.4 LSB a pair, the most when x and y are small or zero. Software
-therefore loads a factor again from a fresh decomposition before the drift
-at the largest rate exceeds its tolerance: at that rate L L^H came up to
-147 LSB from A after 40 pairs and up to 855 LSB after 250 pairs.
+sign. Over the range, the truncating shifts lowered the Gram diagonal by up
+to 6.9 LSB a pair on average over a factor, and single diagonal entries by
+up to 15 LSB a pair. The rate grows with the size of the off-diagonal
+entries, most when they share one phase, is highest with small, one-entry
+or zero x and y, and is highest in the first pairs. Software therefore
+loads a factor again from a fresh decomposition before the largest drift
+exceeds its tolerance: over the range, L L^H came up to 599 LSB from A after
+40 pairs and up to 2,914 LSB after 250 pairs, on factors whose off-diagonal
+entries share one phase. With independent phases it came up to 289 and
+1,544 LSB at the edge of the range, and up to 147 and 855 LSB on factors
+with diagonals of 0.5 to 0.9 and off-diagonal entries up to 0.15.
+
+The drift also lowers the smallest eigenvalue of L L^H, so a factor whose A
+is nearly singular can end a pair with INDEFINITE even though A + x x^H -
+y y^H = A. In the draw at the edge below, factors whose A had a smallest
+eigenvalue of up to 1.7 LSB did so within 40 pairs, and of up to 9.9 LSB
+within 250 pairs. With x = y = 0 it happened only to factors with a
+smallest eigenvalue below 0.02 LSB, five of them at the first pair.
 
 These drift figures were measured with ``model/accuracy.py`` at commit
-cfcc2f0 (``python3 model/accuracy.py --jobs 12``; the figures do not
-depend on ``--jobs``). It applied 250 pairs with y = x, which leave A
-unchanged, to each of 32 factors with diagonals of 0.5 to 0.9 and
-off-diagonal entries up to 0.15 (factor n from ``default_rng([1, 1, n])``),
-once for each of four kinds of x. The dense vectors come from the factor's
-own generator, and those of kind k = 1 to 3 in the table's order from
-``default_rng([1, 1, n, k])``. The figures are in LSB of Q1.14 and are the
-worst values seen on these factors, not bounds.
+d2d7647 (``python3 model/accuracy.py --jobs 7``; the figures do not depend
+on ``--jobs``). It applied 250 pairs with y = x, which leave A unchanged, to
+the factors of two draws, once for each kind of x. The figures are in LSB of
+Q1.14 and are the worst values seen on these factors, not bounds. Rates are
+the fall over all 250 pairs, or over the first 40, divided by the count of
+pairs, on the factors that ended every pair with FACTOR; on some factors of
+the edge draw the mean diagonal rose.
+
+The first draw has 32 factors with diagonals uniform in 0.5 to 0.9 and
+off-diagonal entries of magnitude uniform in 0 to 0.15 at independent
+uniform phases (factor n from ``default_rng([1, 1, n])``). The dense vectors
+come from the factor's own generator, and those of kind k = 1 to 3 in the
+table's order from ``default_rng([1, 1, n, k])``. Every pair ended with
+FACTOR.
 
 .. list-table::
    :header-rows: 1
 
    * - x (= y) of each pair
-     - Fall of the mean Gram diagonal per pair: all factors (by factor)
-     - Fall of the lowest diagonal entry per pair, by factor
+     - Fall of the mean Gram diagonal per pair: all factors (by factor);
+       by factor over the first 40 pairs
+     - Fall of the lowest diagonal entry per pair, by factor; over the
+       first 40 pairs
      - Largest entry of L L^H - A after 40 and 250 pairs
    * - dense: complex normal, RMS 0.05 to 0.5 an entry
-     - 1.05 (0.97 to 1.13)
-     - 1.20 to 1.61
+     - 1.05 (0.97 to 1.13); 0.97 to 1.21
+     - 1.20 to 1.61; 1.30 to 2.00
      - 79.9 and 403.0
    * - small: complex normal, RMS 0.005 to 0.05 an entry
-     - 1.27 (1.12 to 1.42)
-     - 1.55 to 2.21
+     - 1.27 (1.12 to 1.42); 1.14 to 1.45
+     - 1.55 to 2.21; 1.54 to 2.34
      - 93.6 and 553.3
    * - one entry: a single entry of magnitude up to 0.5 in a random row
-     - 1.67 (1.45 to 1.90)
-     - 1.99 to 3.10
+     - 1.67 (1.45 to 1.90); 1.46 to 2.01
+     - 1.99 to 3.10; 2.14 to 3.11
      - 124.5 and 774.4
    * - zero: x = y = 0
-     - 1.83 (1.58 to 2.13)
-     - 2.70 to 3.42
+     - 1.83 (1.58 to 2.13); 1.84 to 2.40
+     - 2.70 to 3.42; 2.88 to 3.67
      - 146.9 and 854.9
+
+The second draw lies at the edge of the range, with 256 factors. Its first
+192 are a grid: for each diagonal d of 0.5, 0.6, 0.7, 0.8, 0.85, 0.9, 0.95
+and 0.99, every diagonal entry is d and the off-diagonal entries of each row
+have one magnitude, which brings the row's Gram diagonal to 1.89 (at most
+0.99 an entry), all at one phase, 0 to 345 degrees in steps of 15. The other
+64 have diagonals uniform in 0.5 to 0.99, each row filled in the same way to
+a level uniform in 1.7 to 1.89, at independent uniform phases (factor n from
+``default_rng([1, 2, n])``). The vectors of kind k, numbered 0 to 3 as in
+the first table, come from ``default_rng([1, 2, n, k])``, and each is drawn
+again until every diagonal of A + x x^H is below 1.9. Dense x is left out:
+the filled rows leave room for entries of x below 0.1 only. Every factor
+that ended a pair with INDEFINITE is of the grid, and so are the factors
+with the largest rates over 250 pairs and the largest entries of L L^H - A. The 64 factors with independent phases gave up to 3.53
+LSB a pair on the mean diagonal, 6.18 on the lowest entry, and 288.8 and
+1,544.2 LSB after 40 and 250 pairs (zero x).
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (= y) of each pair
+     - Fall of the mean Gram diagonal per pair: all factors (by factor);
+       by factor over the first 40 pairs
+     - Fall of the lowest diagonal entry per pair, by factor; over the
+       first 40 pairs
+     - Largest entry of L L^H - A after 40 and 250 pairs
+     - Factors that ended a pair with INDEFINITE
+   * - small: complex normal, RMS 0.005 to 0.05 an entry
+     - 1.63 (-0.88 to 4.90); -1.36 to 5.16
+     - 0.84 to 6.51; 0.62 to 6.92
+     - 276.8 and 1,626.6
+     - 9 of 256
+   * - one entry: a single entry of magnitude up to 0.5 in a random row
+     - 3.07 (-0.95 to 6.40); -0.90 to 6.85
+     - 1.10 to 9.40; 0.97 to 10.18
+     - 407.0 and 2,350.3
+     - 62 of 256
+   * - zero: x = y = 0
+     - 2.28 (-0.89 to 5.60); -1.07 to 6.47
+     - 0.92 to 11.66; 1.69 to 14.98
+     - 599.3 and 2,914.1
+     - 21 of 256
 
 An overflow can make a later check meaningless. The range-extension case
 L_kk = 1, y_k = 0.995, L_ik = 1.2, y_i = -1.2, L_ii = 1 (i = k + 1) is
