@@ -12,9 +12,10 @@ Clock and reset
   where the baseband clock spine ends. The specification allows at most
   350 ps of insertion delay inside the block, from the pin, for balancing
   with the neighbours, and 80 ps of skew. The clock tree is built by
-  script (``flow/scripts/clock_top.tcl``). In run layout-11 (commit
-  a90d8ad, ``scripts/clock_report.tcl`` on the final database with extracted
-  parasitics, late arrivals with OCV) the register arrivals were:
+  script (``flow/scripts/clock_top.tcl``). In run layout-12 (flow of commit
+  cf8beca, sign-off at commit dc5c5cf, ``scripts/clock_report.tcl`` on the
+  final database with extracted parasitics, late arrivals with OCV) the
+  register arrivals were:
 
   .. list-table::
      :header-rows: 1
@@ -26,25 +27,25 @@ Clock and reset
        - Skew (ps)
        - Macro clock pins to their read registers
      * - SS
-       - 276.5
-       - 307.5
-       - 338.3
-       - 61.9
-       - within 25.3 ps (bank 3, early)
+       - 275.9
+       - 308.1
+       - 336.9
+       - 61.0
+       - within 25.7 ps (bank 3, early)
      * - FF
-       - 197.1
-       - 219.0
-       - 250.1
-       - 53.0
-       - within 24.2 ps (bank 3, early)
+       - 196.9
+       - 219.8
+       - 249.5
+       - 52.7
+       - within 24.7 ps (bank 3, early)
 
-  The chip balances its tree against the mean, 307.5 ps at SS and 219.0 ps
-  at FF. At SS the five factor banks' clock pins arrive 0.2 to 25.3 ps ahead
-  of their read registers and the two register files' 3.1 to 12.7 ps after
-  them. In run layout-11 sign-off's ``clocks`` check passed, and its worst
-  register clock pin slewed 57.3 ps at the typical corner (60 ps allowed).
-  Sign-off reported a mean arrival of its own, 283.3 ps at SS and 202.5 ps
-  at FF, and the 438 registers on port paths were within 11.7 ps of it at
+  The chip balances its tree against the mean, 308.1 ps at SS and 219.8 ps
+  at FF. At SS the five factor banks' clock pins arrive 1.3 to 25.7 ps ahead
+  of their read registers and the two register files' 1.9 to 10.6 ps after
+  them. In the same run sign-off's ``clocks`` check passed, and its worst
+  register clock pin slewed 54.5 ps at the typical corner (60 ps allowed).
+  Sign-off reported a mean arrival of its own, 283.9 ps at SS and 203.2 ps
+  at FF, and the 438 registers on port paths were within 13.2 ps of it at
   every corner. The views' constraints count the port budgets from the
   register nearest that mean, not from the late-arrival mean of the table.
 * ``rst_n`` is asynchronous and synchronized inside by three stages, so the
@@ -173,7 +174,8 @@ given from the west end of the north and south edges and from the south end
 of the west edge. The pin placer may use M4 and M6 on the west edge and M5
 on the north and south edges (``IO_PLACER_H`` and ``IO_PLACER_V`` in
 ``flow/config.mk``). The pin layers and positions in the table are those of
-the LEF of run layout-11, and they are the same as in run layout-10.
+the LEF of run layout-12. Its pins are the same as in runs layout-11 and
+layout-10.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +183,7 @@ the LEF of run layout-11, and they are the same as in run layout-10.
    * - Group
      - Edge
      - Span
-     - Pins in run layout-11 (um)
+     - Pins in run layout-12 (um)
      - Pin layers
      - Budget outside the block
    * - ``s_axis_*``
@@ -258,7 +260,7 @@ every other output an output delay of 0 to 4 ns (40% of the period), counted
 from the block's mean clock arrival. The functional mode holds ``scan_en``
 at 0.
 
-In run layout-11 the 16 chains hold all 20,869 registers.
+In run layout-12 the 16 chains hold all 20,869 registers.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +277,10 @@ In run layout-11 the 16 chains hold all 20,869 registers.
 
 A full load takes 1,305 shift cycles, 13.05 us at 100 MHz.
 ``scripts/scan_shift.sh`` shifted 2,626 cycles through the final netlist of
-run layout-11, in a simulation without delays, and found no error on any
-chain or flop. Sign-off's shift mode at 10 ns passed with +5,545.5 ps of
-setup slack at SS and +10.2 ps of hold slack at FF.
+run layout-12, in a simulation without delays, and found no error on any
+chain or flop. Sign-off's shift mode at 10 ns passed with +5,539.6 ps of
+setup slack at SS (an egress output, ``m_axis_tdata[226]``) and +13.8 ps of
+hold slack at FF.
 
 The switching of ``scan_en`` is timed apart from sign-off (see What was not
 checked). ``scripts/scan_enable_timing.tcl`` releases it from the case
@@ -285,8 +288,8 @@ analysis and times every path from it at the shift period, on the final
 database with extracted parasitics and the 4 ns input delay of the shift
 mode, at SS and at FF. It also gives the time at which each SE pin switches
 after the port, which the implementation plan bounds to 1 ns (Scan enable
-tree). The script of commit 5485b3d gave these figures on the final
-database of run layout-11:
+tree). In the sign-off of run layout-12 (commit dc5c5cf) the script gave
+these figures on the final database:
 
 .. list-table::
    :header-rows: 1
@@ -298,37 +301,34 @@ database of run layout-11:
      - 21,719
      - 21,719
    * - worst setup slack
-     - +4,480.2 ps
-     - +4,960.1 ps
+     - +5,079.1 ps
+     - +5,413.6 ps
    * - worst hold slack
-     - +314.9 ps
-     - +144.9 ps
+     - +309.2 ps
+     - +151.6 ps
    * - SE pins (21,710) switch after the port
-     - 445.2 to 1,311.9 ps
-     - 253.8 to 904.6 ps
+     - 453.6 to 752.2 ps
+     - 260.7 to 481.3 ps
    * - worst slew on the tree
-     - 262.2 ps
-     - 261.8 ps
+     - 178.5 ps
+     - 169.4 ps
 
 Setup and hold from ``scan_en`` pass at both corners. The test program must
 therefore switch ``scan_en`` within the 4 ns input delay of the shift mode.
 
-The 1 ns bound is missed at SS, where the latest SE pin switches 1,311.9 ps
-after the port, and the script fails on it. The late pins are the SE pins
-of 28 clock gates on one side leaf of the tree (implementation plan, Scan
-enable tree). At FF every SE pin switches within 904.6 ps. The flow now
-gives those pins a tree of their own; on the final database of run
-layout-12, which has had no full sign-off run, every SE pin switches within
-752.2 ps at SS and 481.3 ps at FF, with setup +5,079.1 ps and hold
-+151.6 ps at FF from ``scan_en``.
+Every SE pin switches within the 1 ns bound at both corners, and the script
+passed at SS and at FF in that sign-off. Run layout-11 missed the bound at
+SS, where the SE pins of 28 clock gates on one side leaf of the tree
+switched up to 1,311.9 ps after the port (implementation plan, Scan enable
+tree). The flow now gives those pins a tree of their own.
 
 Vt shares and leakage
 ---------------------
 
 The table gives the Vt shares and the leakage at the typical corner at the
 first timing closure, run layout-4 (commit 5f6c38d, setup and hold passed
-at sign-off in both modes), and in the latest full run, run layout-11
-(commit a90d8ad, after the Vt swaps of the ECO).
+at sign-off in both modes), and in the latest full run, run layout-12
+(signed off at commit dc5c5cf, after the Vt swaps of the ECO).
 Both columns come from ``scripts/vt_leakage.tcl`` on the run's final
 database and count logic cells without taps and fill. The macros' leakage
 is an estimate from their typical-only views.
@@ -338,28 +338,28 @@ is an estimate from their typical-only views.
 
    * - Figure
      - Run layout-4
-     - Run layout-11
+     - Run layout-12
    * - logic cells
      - 173,272
-     - 165,389
+     - 165,485
    * - SLVT (at most 35%)
      - 2,409, 1.4%
-     - 696, 0.4%
+     - 693, 0.4%
    * - LVT
      - 22,702, 13.1%
-     - 22,215, 13.4%
+     - 22,225, 13.4%
    * - RVT (at least 30%)
      - 148,161, 85.5%
-     - 142,478, 86.1%
+     - 142,567, 86.2%
    * - leakage of the cells
      - 0.1406 mW
-     - 0.0578 mW
+     - 0.0577 mW
    * - leakage of the macros (estimate)
      - 0.9023 mW
      - 0.9023 mW
    * - total leakage at the typical corner
      - 1.0429 mW
-     - 0.9601 mW
+     - 0.9600 mW
 
 Power
 -----
@@ -367,12 +367,12 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its grid (``flow/scripts/pdn.tcl``), which run north to south over
 the whole core, and the chip's grid lands on them. The exact strap positions
-are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-11, as in
-run layout-10, there are ten of each, 1.6 um wide and running from
-y = 2.151 um to 259.209 um, with the westmost ``VSS`` strap at x = 6.288 um
-and the westmost ``VDD`` strap at x = 9.488 um. The specification holds the static drop inside the block to
-3% of the supply, so the chip's grid must leave the rest of its budget for
-its own drop.
+are the ``VDD`` and ``VSS`` shapes of the LEF. In run layout-12, as in
+runs layout-11 and layout-10, there are ten of each, 1.6 um wide and
+running from y = 2.151 um to 259.209 um, with the westmost ``VSS`` strap at
+x = 6.288 um and the westmost ``VDD`` strap at x = 9.488 um. The
+specification holds the static drop inside the block to 3% of the supply,
+so the chip's grid must leave the rest of its budget for its own drop.
 
 .. list-table::
    :header-rows: 1
@@ -438,14 +438,14 @@ its ten M9 pin straps as an ideal supply.
    :header-rows: 1
 
    * - Figure
-     - Run layout-11
+     - Run layout-12
    * - power on the workload
-     - 138.78 mW
+     - 138.83 mW
    * - macros (estimate)
      - 50.95 mW, about 7.05 mW for each bank and 7.85 mW for each register
        file
    * - combinational, sequential and clock network
-     - 40.52, 34.55 and 12.75 mW
+     - 40.55, 34.56 and 12.77 mW
    * - leakage within the total
      - 0.96 mW
    * - static drop on ``VDD``
@@ -503,14 +503,14 @@ run it once with each corner's mean and take that corner's margins
 (``--corner ss`` or ``--corner ff``). It fails when a margin of that corner
 is negative, or below ``--min-margin`` when one is given.
 
-Port timing of run layout-11
+Port timing of run layout-12
 ----------------------------
 
-From the views of run layout-11, by
-``python3 scripts/port_timing.py --rst --latency 307.5 build/views`` for
-all but the last column and the same with ``--corner ff --latency 219.0``
+From the views of run layout-12, by
+``python3 scripts/port_timing.py --rst --latency 308.1 build/views`` for
+all but the last column and the same with ``--corner ff --latency 219.8``
 for the margins at FF, each the mean register arrival of that run at its
-corner. Both passed.
+corner (Clock and reset). Both passed.
 Times are in ps. The arcs count from the ``clk`` pin and include the
 block's insertion delay, and the margins assume the chip's clock at the pin
 that mean ahead of the block's registers, as the budgets do. ``scan_en``
@@ -535,14 +535,14 @@ has no arcs in the functional models.
      - in
      - 941
      - 376
-     - -33.1
-     - -79.1
-     - 136.5
-     - 137.5
+     - -55.8
+     - -95.5
+     - 165.6
+     - 148.0
      -
      -
-     - 262.6
-     - 397.1
+     - 284.7
+     - 412.7
    * - ``s_axis_tready``
      - out
      - 941
@@ -551,10 +551,10 @@ has no arcs in the functional models.
      -
      -
      -
-     - 480.1
-     - 300.4
-     - 364.4
-     - 455.6
+     - 479.2
+     - 300.9
+     - 365.9
+     - 455.9
    * - ``m_axis_*`` outputs
      - out
      - 941
@@ -563,34 +563,34 @@ has no arcs in the functional models.
      -
      -
      -
-     - 714.8
-     - 416.9
-     - 35.7
-     - 245.1
+     - 709.6
+     - 412.4
+     - 41.5
+     - 250.4
    * - ``m_axis_tready``
      - in
      - 941
      - 470
-     - 63.4
-     - 25.6
-     - 143.4
-     - 125.5
+     - 67.5
+     - 40.0
+     - 129.8
+     - 113.1
      -
      -
-     - 72.1
-     - 198.4
+     - 67.4
+     - 183.2
    * - ``scan_in``
      - in
      - 10000
      - 4000
-     - -61.9
-     - -93.9
-     - 135.8
-     - 133.6
+     - -89.1
+     - -106.1
+     - 163.4
+     - 146.3
      -
      -
-     - 5726.4
-     - 5846.9
+     - 5753.0
+     - 5858.3
    * - ``scan_en``
      - in
      - 10000
@@ -611,27 +611,27 @@ has no arcs in the functional models.
      -
      -
      -
-     - 495.6
-     - 302.0
-     - 5783.9
-     - 5889.0
+     - 495.9
+     - 302.5
+     - 5784.2
+     - 5889.3
    * - ``rst_n``
      - in
      - 941
      - 376.4
-     - -60.7
-     - -89.1
+     - -76.1
+     - -99.9
      -
      -
      -
      -
-     - 289.8
-     - 406.7
+     - 304.6
+     - 416.7
 
-The egress outputs at SS leave the least, 35.7 ps. In run layout-11
+The egress outputs at SS leave the least, 41.5 ps. In run layout-12
 sign-off timed the same budget inside the block, from the register nearest
-its own mean, at +18.9 ps (``u_egress/out_beat[46]`` to
-``m_axis_tdata[46]``, functional mode at SS).
+its own mean, at +10.6 ps (``u_egress/out_beat[226]`` to
+``m_axis_tdata[226]``, functional mode at SS).
 
 What the views leave out
 ------------------------
@@ -642,7 +642,7 @@ What the views leave out
   tree stage reordered the chains and no longer fits the final netlist.
 * There is no timing model of the shift mode. Both models are written with
   the functional constraints, in which ``scan_en`` is held at 0. The models
-  of run layout-11 have setup and hold arcs for ``scan_in`` but none for
+  of run layout-12 have setup and hold arcs for ``scan_in`` but none for
   ``scan_en``. Only the constraints of the shift mode are written.
 * There is no typical corner. The models are at SS and FF, and both are
   timed with the one SPEF of the final stage. The macros have one typical
@@ -668,8 +668,8 @@ What was not checked
   It does not compare pin positions with the spans above, the LEF with the
   GDS, or the models' arcs with the block's own timing, and it reads the
   SPEF for its net count only.
-  It passed on the views of run layout-11 (14 ports, 441 bits). The
-  clock-to-output that it prints (977.8 ps at SS, 522.2 ps at FF) is the
+  It passed on the views of run layout-12 (14 ports, 441 bits). The
+  clock-to-output that it prints (972.6 ps at SS, 518.0 ps at FF) is the
   largest entry of the tables, at their largest load, and not a figure at
   the load of the constraints.
 * The functional models carry no arc for ``scan_en``, so

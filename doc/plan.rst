@@ -88,7 +88,7 @@ recorded in the README. Since then flow/config.mk gives it as
 it from the synthesized area, so a synthesis setting no longer moves it;
 the outline report still gives the utilization that results. Sign-off's
 limits hold the die area between 57,117.0 and 57,117.2 um2, and the
-outline check of run layout-11 gives 57,117.1 um2 for its final database.
+outline check of run layout-12 gives 57,117.1 um2 for its final database.
 
 RTL freeze
 ----------
@@ -122,7 +122,7 @@ Since layout-4 the floorplan script takes this outline as given
 (``CORE_OUTLINE`` in flow/config.mk), so that neither an RTL change nor a
 synthesis setting moves it; the floorplan check holds it to the frozen size
 and an aspect of 1.2 and reports the utilization that results (53.30%
-after the floorplan and 54.55% routed in run layout-11, with the sequencer
+after the floorplan and 54.60% routed in run layout-12, with the sequencer
 synthesized inside the core).
 
 .. list-table::
@@ -224,11 +224,12 @@ and 10% on the macros, whose views are typical only. Setup uncertainty is
    * - ``m_axis_tready``
      - 443 ps into the skid buffer's registers only
 
-In run layout-11 every path met timing at sign-off. The worst setup slack was
-+9.2 ps in the functional mode at SS (from the sequencer into the head's
-scale stage), the worst hold slack +10.2 ps at FF, and the egress
-outputs kept +18.9 ps at SS (``u_egress/out_beat[46]`` to
-``m_axis_tdata[46]``).
+In run layout-12 every path met timing at sign-off. The worst setup slack
+was +7.1 ps in the functional mode at SS (inside the egress, into its beat
+register ``u_egress/out_beat[173]``), the worst hold slack +13.8 ps at FF
+(from the ingress into the write data of register file 0), and the egress
+outputs kept +10.6 ps at SS (``u_egress/out_beat[226]`` to
+``m_axis_tdata[226]``).
 
 Figures that rest on the macros' typical-only views are estimates.
 
@@ -247,13 +248,14 @@ mode times them, since each holds ``scan_en`` by case analysis (0 in
 instead. It loads the final layout at SS or FF with the extracted
 parasitics, applies the ``shift`` constraints, releases ``scan_en`` from the
 case analysis and times every path from it (21,719 endpoints in run
-layout-11), with the 4 ns input delay of the shift mode. In run layout-11
-the worst setup slack was +4,480.2 ps at SS and the worst hold slack
-+144.9 ps at FF, so no path from ``scan_en`` fails at the shift period. The
+layout-12), with the 4 ns input delay of the shift mode. In run layout-12
+the worst setup slack was +5,079.1 ps at SS and the worst hold slack
++151.6 ps at FF, so no path from ``scan_en`` fails at the shift period. The
 script fails where the setup or hold slack is negative (seen once each,
-with the setup bar at 100 ps and the hold bar at 300 ps) and where an SE pin switches later than the bound
-of the scan enable tree below, which run layout-11 missed. The script
-runs in ``scripts/signoff.sh``.
+with the setup bar at 100 ps and the hold bar at 300 ps) and where an SE
+pin switches later than the bound of the scan enable tree below, which run
+layout-11 missed and run layout-12 meets. The script runs in
+``scripts/signoff.sh``.
 
 ``set_max_delay -ignore_clock_latency`` one period and
 ``set_false_path -hold`` from ``rst_n``: the port is asynchronous to ``clk``
@@ -298,18 +300,19 @@ Chosen by arrival alone, the balance gave early branches weak drives, and
 recorded with run layout-8 as the likely cause of its failed ``clocks``
 check). With the bound, and gates split from 25 registers on (a gate of
 32 registers over 37.7 um slewed to 63 ps even as ICGx5 SLVT), the tree of
-run layout-11 had none of its 20,876 clock pins over 60 ps at the typical
-corner at the tree stage (worst 49.0 ps), and 47.2 ps of skew at SS. That
-is the reason for the RVT and LVT roots: a slower Vt delays an early branch
-without the slew of a weaker drive.
+run layout-12, like that of layout-11, had none of its 20,876 clock pins
+over 60 ps at the typical corner at the tree stage (worst 49.0 ps), and
+47.2 ps of skew at SS. That is the reason for the RVT and LVT roots: a
+slower Vt delays an early branch without the slew of a weaker drive.
 
 At the tree on layout-6's placement this gave registers at 281.6 to
 332.3 ps (skew 50.7 ps, mean 312.6 ps) and macro clock pins within 9 ps of
 their read registers (run cts-7). The clock gates start as LVT and
 the buffers as SLVT; the balance moves some of each to other Vts.
 
-On the final database of run layout-11 (commit a90d8ad), with extracted
-parasitics, ``scripts/clock_report.tcl`` gave these register arrivals:
+On the final database of run layout-12 (flow of commit cf8beca, sign-off at
+commit dc5c5cf), with extracted parasitics, ``scripts/clock_report.tcl``
+gave these register arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -320,21 +323,21 @@ parasitics, ``scripts/clock_report.tcl`` gave these register arrivals:
      - Skew (ps)
      - Macro clock pins to their read registers
    * - SS
-     - 276.5 to 338.3
-     - 307.5
-     - 61.9
-     - within 25.3 ps (bank 3, early)
+     - 275.9 to 336.9
+     - 308.1
+     - 61.0
+     - within 25.7 ps (bank 3, early)
    * - FF
-     - 197.1 to 250.1
-     - 219.0
-     - 53.0
-     - within 24.2 ps (bank 3, early)
+     - 196.9 to 249.5
+     - 219.8
+     - 52.7
+     - within 24.7 ps (bank 3, early)
 
-The insertion delay at SS is 11.7 ps inside the specification's 350 ps.
-The skew is 14.7 ps over the 47.2 ps that the tree stage estimated with
-placement parasitics and 18.1 ps inside the specification's 80 ps. In run
-layout-11 sign-off's ``clocks`` check passed, with no register clock pin
-over 60 ps at the typical corner (worst 57.3 ps).
+The insertion delay at SS is 13.1 ps inside the specification's 350 ps.
+The skew is 13.8 ps over the 47.2 ps that the tree stage estimated with
+placement parasitics and 19.0 ps inside the specification's 80 ps. In run
+layout-12 sign-off's ``clocks`` check passed, with no register clock pin
+over 60 ps at the typical corner (worst 54.5 ps).
 
 Scan enable tree
 ----------------
@@ -431,9 +434,9 @@ tree. The later stages leave the dont_touch nets alone for these reasons:
 * Setup repair never sees the tree, because the flow's constraints take
   setup paths from ``scan_en`` out of timing at the functional period.
 * Hold repair buffers only nets that are not dont_touch. The hold slack
-  from ``scan_en`` at FF was +225.0 ps with placement parasitics and
-  +144.9 ps on the final database of run layout-11, so it has no reason to
-  try.
+  from ``scan_en`` at FF was +225.0 ps with placement parasitics (run
+  place-8) and +151.6 ps on the final database of run layout-12, so it has
+  no reason to try.
 
 A tree buffer can still change master in the ECO's Vt and slew swaps,
 since only the nets, not the instances, are dont_touch. A slew or
@@ -449,7 +452,7 @@ parasitics:
 
    * - Figure
      - layout-11 (commit 5485b3d's script)
-     - layout-12 (commit 0d9439a's script)
+     - layout-12 (sign-off at commit dc5c5cf)
    * - buffers on the tree / between the port and an SE pin
      - 632 (531 BUFx12f, 83 BUFx16f, 18 BUFx24) / 9 to 16
      - 742 (644 BUFx12f, 98 BUFx16f) / 9 to 12
@@ -464,8 +467,10 @@ parasitics:
      - 178.5 ps, at a first-level branch input below ``scan_en_side_0``
 
 All tree buffers are RVT. Setup and hold from ``scan_en`` pass at both
-corners in both runs (Timing exceptions). Layout-12 has not had a full
-sign-off run, so the 1 ns target stands as met on its final database only.
+corners in both runs (Timing exceptions). Run layout-12 then passed the
+full sign-off of ``make signoff`` at commit dc5c5cf, every project script
+included, so the ``scan-enable`` step that failed on layout-11 now passes
+at SS and at FF.
 
 Power
 -----
@@ -475,7 +480,7 @@ stack to M8, and M8 and M9 straps with block pins on M9. A macro grid on M5
 joins each bank's M4 rails. The static drop must stay within 3% per rail,
 counting 4 mW for each bank and 2 mW for each register file.
 
-In run layout-11 the block drew 138.78 mW on the workload at the typical
+In run layout-12 the block drew 138.83 mW on the workload at the typical
 corner. The macros' share, 50.95 mW, is an estimate, since it is what
 their typical-only views give plus the 4 and 2 mW above. At that power, with
 each net fed as an ideal supply over its ten M9 pin straps, the static
@@ -492,7 +497,7 @@ clock tree and where a path fails without it. We expected registers alone
 to be about 28% of cells, so the RVT floor was to depend on the hold
 buffers staying RVT.
 
-On the final database of run layout-11, after the ECO's Vt swaps, SLVT was
-696 cells (0.4%), LVT 22,215 (13.4%) and RVT 142,478 (86.1%) of 165,389
+On the final database of run layout-12, after the ECO's Vt swaps, SLVT was
+693 cells (0.4%), LVT 22,225 (13.4%) and RVT 142,567 (86.2%) of 165,485
 logic cells (``scripts/vt_leakage.tcl``). The 20,869 registers came to
 12.6% of those cells, well under the 28% planned.
