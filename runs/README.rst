@@ -397,16 +397,18 @@ the sign-off run's KLayout deck.
        global route in a second checkout, taken over by ``STAGE_ADOPT``;
        sign-off's timing group (8 checks) and every project script of
        ``scripts/signoff.sh`` passed, latest SE arrival 752.2 ps at SS;
-       no full sign-off run
-     - +7.1 (sign-off, timing group)
-     - +13.8 (sign-off, timing group)
+       later ``make signoff SIGNOFF_ARGS=--record`` at dc5c5cf on the same
+       build: ``SIGNOFF PASS`` (28 checks, ``lock`` among them) and every
+       project script passing
+     - +7.1 (sign-off)
+     - +13.8 (sign-off)
      - 0
-     - 0 violations in detailed route; sign-off's drc not run
+     - 0 violations in detailed route; sign-off's drc check passed
      - 165,485
-     - not measured
+     - 22,247.5
      - ``layout-12.rst``
 
-``signoff.csv`` holds the figures of the latest full sign-off run (layout-11),
+``signoff.csv`` holds the figures of the latest full sign-off run (layout-12),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 place-1 was made with an earlier state of the flow's synthesis settings,

@@ -34,9 +34,9 @@ How it was built
   from the same inputs elsewhere; only the checkout's path in the stage's
   command differed.
 
-The full sign-off of ``make signoff`` (``scripts/signoff.sh``) was not run
-on this layout. The ``signoff`` command's timing group and the project's
-scripts were (Timing sign-off and the project's scripts); see Not checked.
+The ``signoff`` command's timing group and the project's scripts were run
+first (Timing sign-off and the project's scripts), and the full sign-off of
+``make signoff`` later (Full sign-off).
 
 Stages
 ------
@@ -204,18 +204,40 @@ The worst setup path at SS ends in the egress beat register
 (``u_egress/out_beat[173]``), and the worst hold at FF is the vector
 register file's write data from the ingress.
 
+Full sign-off
+-------------
+
+Later, ``make signoff SIGNOFF_ARGS=--record`` ran in the main checkout at
+commit dc5c5cf on this build folder. Every stage was kept from its stamp,
+the views too, so it ran ``scripts/signoff.sh`` alone: ``signoff run`` with
+every check group at ``-j 8`` (4,057 s) and the project's scripts beside
+it. It ended in ``SIGNOFF PASS brehat_cfu: 28 passed`` (``lock`` among
+them; ``record`` not applicable without ``--release``), and every project
+script passed, ``scan-enable`` included. The excerpt is
+``layout-12-signoff.txt``, and ``signoff.csv`` now holds this run's
+figures. Commits 487f478 and d2d7647, which changed only
+``model/accuracy.py``, landed while it ran; ``signoff`` and the scripts do
+not read that file.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  setup/func/SS                0.007109 ns (at least 0)
+   PASS  hold/func/FF                 0.01382 ns (at least 0)
+   PASS  drop/VDD                     2.0177 % (at most 3)
+   PASS  total                        138.8 mW on the run test=workload, mode func, corner TT
+   PASS  cells                        1.5585e+05 cells (at most 4.8e+05), buffers and ties aside; 320000 planned
+   signoff        PASS   4057 s  SIGNOFF PASS brehat_cfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (exit 0)
+
+The timing figures equal those of the timing group above. Routed
+utilization is 54.60% (54.55% in layout-11), wire length 926,762 um, the
+workload draws 138.83 mW at TT (138.78), and DRC judged 0 markers, with
+91,636 in the 17 rules that stock blocks break too (91,643).
+
 Not checked
 -----------
 
-The ``signoff`` command ran its timing group only. Its function, logic,
-layout and deck checks (bench, coverage, mutants, gate-level simulation,
-size, equivalence, structure, crossings, placement, macros, grid, routing,
-power, IR drop, DRC, LVS) were not run on this layout, so layout-12 is not
-signed off, ``runs/signoff.csv`` still holds layout-11's figures, and no
-release run was made. ``layout-12.png`` is the final database drawn by
-``make layout-picture`` (which writes ``doc/layout.png``) and moved beside
-this record; the README's picture is still layout-11's. With this build
-folder kept, ``make signoff SIGNOFF_ARGS=--record`` in the main checkout
-finds every stage's stamp standing (``STAGE_CHECK=1``,
-``scripts/stage.sh``) and runs ``scripts/signoff.sh`` alone. The rerouting
-round of the ECO was not tried on this layout.
+The rerouting round of the ECO was not tried on this layout.
+``layout-12.png`` is the final database drawn by ``make layout-picture``,
+which writes ``doc/layout.png``.
