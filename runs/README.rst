@@ -408,6 +408,20 @@ the sign-off run's KLayout deck.
      - 22,247.5
      - ``layout-12.rst``
 
+   * - layout-12-release
+     - 4307942
+     - ``signoff run --release`` on layout-12's build, in a fresh clone of
+       the release commit (every stage's stamp standing): ``SIGNOFF PASS``
+       (29 checks, ``lock`` and ``record`` among them), the same figures as
+       layout-12's sign-off; the release run of release 1.1
+     - +7.1 (sign-off)
+     - +13.8 (sign-off)
+     - 0
+     - sign-off's drc check passed
+     - 165,485
+     - 22,247.5
+     - ``layout-12-release.txt``
+
 ``signoff.csv`` holds the figures of the latest full sign-off run (layout-12),
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 

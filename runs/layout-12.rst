@@ -235,6 +235,17 @@ utilization is 54.60% (54.55% in layout-11), wire length 926,762 um, the
 workload draws 138.83 mW at TT (138.78), and DRC judged 0 markers, with
 91,636 in the 17 rules that stock blocks break too (91,643).
 
+Release run
+-----------
+
+``signoff run signoff/brehat_cfu.toml --release --out build/signoff-release
+-j 8`` then ran on the same build in a fresh clone of commit 4307942, which
+holds this run's ``signoff.csv``. It took about 72 minutes and ended in
+``SIGNOFF PASS brehat_cfu: 29 passed`` with the release bars; ``record``
+found all 17 figures within 2% of ``signoff.csv``. Every figure of its
+excerpt, ``layout-12-release.txt``, equals that of the run above. This is
+the release run of release 1.1.
+
 Not checked
 -----------
 

@@ -10,96 +10,101 @@ vector register files.
 
 ![Routed layout](doc/layout.png)
 
-*The routed block of run layout-11 (commit a90d8ad, `make layout-picture`),
-signal wires without the supply grid: the five factor banks along the north
-edge, the two register files on the west edge, egress pins on the north
-edge, ingress pins on the west edge, scan pins on the south edge and the
-clock at the southwest corner.*
+*The routed block of run layout-12 (the layout of commit cf8beca's flow,
+drawn by `make layout-picture`), signal wires without the supply grid: the
+five factor banks along the north edge, the two register files on the west
+edge, egress pins on the north edge, ingress pins on the west edge, scan
+pins on the south edge and the clock at the southwest corner.*
+
+## Release 1.1
+
+Release 1.1 is built from commit 4307942 (`doc/release-1.1.rst`). It is the
+layout of run layout-12 (`runs/layout-12.rst`), whose flow is that of commit
+cf8beca, with the RTL of release 1.0:
+
+* `make signoff SIGNOFF_ARGS=--record` at commit dc5c5cf on layout-12's
+  build: `SIGNOFF PASS brehat_cfu: 28 passed`, and every project script of
+  `scripts/signoff.sh` passed (`runs/layout-12-signoff.txt`);
+* `signoff run signoff/brehat_cfu.toml --release` at commit 4307942 on the
+  same build, in a fresh clone: `SIGNOFF PASS brehat_cfu: 29 passed` with the
+  release bars, `lock` and `record` among them (`runs/layout-12-release.txt`).
+
+Its layout stages were built in three checkouts and joined by their stamps
+(`scripts/stage.sh`), not in one run from an empty build folder as release
+1.0's were. Main builds this layout.
 
 ## Release 1.0
 
 Release 1.0 is built from commit 31c2c66 (`doc/release-1.0.rst`). The
 release run, run release-1 (`runs/release-1.rst`), ran `make signoff` in a
 fresh checkout of that commit with an empty build folder, then
-`signoff run signoff/brehat_cfu.toml --release` in the same checkout:
-
-* `make signoff`: `SIGNOFF PASS brehat_cfu: 29 passed`, and every project
-  script of `scripts/signoff.sh` passed (`runs/release-1-signoff.txt`);
-* `signoff run --release`: `SIGNOFF PASS brehat_cfu: 29 passed` with the
-  release bars, `lock` and `record` among them (`runs/release-1-release.txt`).
-
-Every figure of release-1 equals that of run layout-10 (`runs/layout-10.rst`),
-the first full run to pass, whose stages had the same inputs; the views'
-LEF, Liberty, netlist and SDC files have the digests of layout-10's. The RTL
-is frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`).
-
-Main no longer builds release 1.0's layout, nor, since commit cf8beca,
-that of run layout-11, which the table below reports and
-`runs/signoff.csv` records (layout-11 builds from commit 49adf99). Main
-builds that of run layout-12 (`runs/layout-12.rst`), whose tree stage gives
-the clock gates' scan enable a tree of its own. Layout-12 was built through
-the hand-off views and timed, but has had no full sign-off run, so release
-1.1 is not made.
+`signoff run signoff/brehat_cfu.toml --release` in the same checkout, and
+both ended in `SIGNOFF PASS brehat_cfu: 29 passed`
+(`runs/release-1-signoff.txt`, `runs/release-1-release.txt`). The RTL is
+frozen at commit 3301af2 with `LANES` = 3 (`doc/plan.rst`). Main no
+longer builds release 1.0's layout, which is rebuilt from its own commit as
+its release note describes.
 
 ## Targets
 
-Measured on the database of run layout-11 (`runs/layout-11.rst`: `make
-signoff` of commit a90d8ad from an empty build folder, then the project's
-scripts of `scripts/signoff.sh` again at commit ef55e8d with
-`--scripts-only`) by `signoff run` (sign-off) or by those scripts, from
-`runs/layout-11-signoff.txt`. Release 1.0's figures are in
-`runs/release-1-signoff.txt`. The testbench figures are on the RTL frozen
-at commit 3301af2.
+Measured on the database of run layout-12 (`runs/layout-12.rst`) by
+`signoff run` (sign-off) or by the project's scripts of `scripts/signoff.sh`,
+from `make signoff SIGNOFF_ARGS=--record` at commit dc5c5cf
+(`runs/layout-12-signoff.txt`). Release 1.0's figures are in
+`runs/release-1-signoff.txt`, and layout-11's in `runs/layout-11-signoff.txt`.
+The testbench figures are on the RTL frozen at commit 3301af2.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate | at most 42 cycles a modification | 42.0 | sign-off bench, workload run | met, no margin |
 | Pair latency, uncontended | at most 900 cycles | 845 for a pair alone; 873 for a pair sent right after an earlier pair's factor, while the frame counter runs out | sign-off bench, latency run; testbench run-out case (`make unit-tests`) | met |
-| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +9.2 ps (func); egress outputs +18.9 ps | sign-off | met |
-| Hold at FF, extracted | no violation | +10.2 ps in func and shift | sign-off | met |
-| Scan shift at 100 MHz | no violation | setup +5,545.5 ps at SS, hold +10.2 ps at FF | sign-off | met |
-| Paths from `scan_en` at the shift period | no violation; every SE pin within 1 ns of the port (implementation plan) | setup +4,480.2 ps at SS and +4,960.1 ps at FF, hold +314.9 ps at SS and +144.9 ps at FF (21,719 endpoints); latest SE arrival 1,311.9 ps at SS, 904.6 ps at FF. Layout-12, not signed off: latest SE arrival 752.2 ps at SS, 481.3 ps at FF | `scripts/scan_enable_timing.tcl` at SS and FF | timing met; the 1 ns bound missed at SS on layout-11, met on layout-12, see below |
-| Insertion delay | at most 350 ps | 338.3 ps at SS, 250.1 ps at FF, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
-| Skew | at most 80 ps | 61.9 ps at SS, 53.0 ps at FF | `scripts/clock_report.tcl` | met |
-| Macro clock pins | within 40 ps of their read registers | within 25.3 ps at SS, 24.2 ps at FF | `scripts/clock_report.tcl` | met |
-| SLVT share | at most 35% | 0.4% (696 of 165,389 logic cells, taps and fill aside) | `scripts/vt_leakage.tcl` | met |
-| RVT share | at least 30% | 86.1% (142,478); LVT 13.4% (22,215) | `scripts/vt_leakage.tcl` | met |
-| Typical-corner leakage | recorded at first closure and hand-off | 0.9601 mW (cells 0.0578 mW, macros 0.9023 mW, an estimate from typical-only views); release 1.0 0.9608 mW; 1.0429 mW at first closure (layout-4) | `scripts/vt_leakage.tcl` | recorded |
+| Setup at SS, 941 ps, 5% OCV, extracted | no violation | +7.1 ps (func); egress outputs +10.6 ps | sign-off | met |
+| Hold at FF, extracted | no violation | +13.8 ps in func and shift | sign-off | met |
+| Scan shift at 100 MHz | no violation | setup +5,539.6 ps at SS (an egress output), hold +13.8 ps at FF | sign-off | met |
+| Paths from `scan_en` at the shift period | no violation; every SE pin within 1 ns of the port (implementation plan) | setup +5,079.1 ps at SS and +5,413.6 ps at FF, hold +309.2 ps at SS and +151.6 ps at FF (21,719 endpoints); latest SE arrival 752.2 ps at SS, 481.3 ps at FF | `scripts/scan_enable_timing.tcl` at SS and FF | met |
+| Insertion delay | at most 350 ps | 336.9 ps at SS, 249.5 ps at FF, extracted | `scripts/clock_report.tcl`; sign-off's `clocks` passed | met |
+| Skew | at most 80 ps | 61.0 ps at SS, 52.7 ps at FF | `scripts/clock_report.tcl` | met |
+| Macro clock pins | within 40 ps of their read registers | within 25.7 ps at SS, 24.7 ps at FF | `scripts/clock_report.tcl` | met |
+| SLVT share | at most 35% | 0.4% (693 of 165,485 logic cells, taps and fill aside) | `scripts/vt_leakage.tcl` | met |
+| RVT share | at least 30% | 86.2% (142,567); LVT 13.4% (22,225) | `scripts/vt_leakage.tcl` | met |
+| Typical-corner leakage | recorded at first closure and hand-off | 0.9600 mW (cells 0.0577 mW, macros 0.9023 mW, an estimate from typical-only views); release 1.0 0.9608 mW; 1.0429 mW at first closure (layout-4) | `scripts/vt_leakage.tcl` | recorded |
 | Outline | aspect 1.2, frozen at RTL freeze | die 218.538 x 261.360 um (57,117.1 um2), core aspect 1.1999 | sign-off goal; `scripts/check_floorplan.tcl` | met |
-| Utilization | 54% at the start | 53.30% after the floorplan, 54.55% routed | `scripts/check_floorplan.tcl`; sign-off | met |
+| Utilization | 54% at the start | 53.30% after the floorplan, 54.60% routed | `scripts/check_floorplan.tcl`; sign-off | met |
 | Pin sides | clock and reset southwest, ingress west, egress north | as specified, scan pins south | `scripts/check_floorplan.tcl` | met |
 | Signal layers | M1 to M7, M8 and M9 power | signal wires on M2 to M7, none above M7; supply pins on M9 | sign-off `routing` | met |
 | Static IR drop | 3% per rail, 4 mW a bank, 2 mW a register file | VDD 2.02%, VSS 1.34%, fed over the ten M9 pin straps of each net, 138.8 mW on the workload (macro power an estimate) | sign-off | met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst slew 0.3193 ns against 0.32 ns | sign-off | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF, worst slew 0.3191 ns against 0.32 ns | sign-off | met |
 | Full scan | every register on a chain | 16 chains, 20,869 flops (1,304 or 1,305 a chain); shift simulation passes on the final netlist | `scripts/scan_shift.sh` | met |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged (91,643 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
-| Cell count | about 52,000, an estimate | 155,850 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
-| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (27 checks; `lock` and `record` not applicable outside the release checkout); at a90d8ad every script passed; at ef55e8d `scan-enable` fails on the 1 ns bound | layout-11 | sign-off met; one project script fails |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged (91,636 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
+| Cell count | about 52,000, an estimate | 155,852 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
+| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (28 checks, `lock` among them; `record` applies with `--release` only) and every project script passed | layout-12 | met |
 
 ## Closed and open
 
-Closed in release 1.0 (run release-1): every target of the table but the
-cell count and the `scan_en` row, which release 1.0 checked for setup at SS
-only, with the Vt mix met. The first timing closure was run layout-4 (commit 5f6c38d); the
-clock targets were first met together in run layout-10, with a tree built
-by script (`flow/scripts/clock_top.tcl`).
+Closed in release 1.1 (run layout-12): every target of the table but the
+cell count, with the Vt mix met. The first timing closure was run layout-4
+(commit 5f6c38d); the clock targets were first met together in run
+layout-10, with a tree built by script (`flow/scripts/clock_top.tcl`).
 
-Since release 1.0 the flow has changed in three places. Run layout-11
-(`runs/layout-11.rst`, `make signoff` of commit a90d8ad from an empty build
-folder) took all three through extraction, the ECO and sign-off:
+Since release 1.0 the flow has changed in four places, all taken through
+extraction, the ECO and sign-off in runs layout-11 and layout-12:
 
 * `scan_en` is built as a balanced tree at placement
   (`flow/scripts/scan_enable_tree.tcl`). Paths from `scan_en` at the shift
-  period keep +4,480.2 ps of setup at SS and +144.9 ps of hold at FF
+  period keep +5,079.1 ps of setup at SS and +151.6 ps of hold at FF
   (release 1.0: +95.8 ps setup through a chain of up to 39 buffers).
+* The tree stage gives the clock gates' SE pins below each large side leaf
+  of that tree a subtree of its own (`flow/scripts/cts.tcl`), so every SE
+  pin switches within the plan's 1 ns (752.2 ps at SS; 1,311.9 ps in run
+  layout-11, where the tree stage had buffered one side leaf as a chain).
 * The tree stage orders the scan chains by clock branch
-  (`flow/scripts/scan_reorder.tcl`): 1,156 hold endpoints and 1,408 hold
+  (`flow/scripts/scan_reorder.tcl`): 1,178 hold endpoints and 1,399 hold
   buffers at global route, against 3,780 and 3,952 in release 1.0.
 * The detailed router runs in single steps with larger workers in its full
   passes (`flow/scripts/route_steps.tcl`): 0 violations with the router's
-  peak at 31.2 GB and no swap, against 47.8 GB and swap in release 1.0.
+  peak at 30.6 GB and no swap, against 47.8 GB and swap in release 1.0.
 
-The surviving mutant of `cfu_dp_check` now rests on a proof: `make
+The surviving mutant of `cfu_dp_check` rests on a proof: `make
 formal-head` proves with SymbiYosys that the head's Y is never negative, so
 a downdate with X <= 0 is flagged anyway, and the same proof fails on a
 head mutated so that Y can go negative (`tb/README.rst`).
@@ -112,15 +117,8 @@ Open:
   20,869 pipeline flops and the twenty-bit adders of the head and three
   lanes take most of it, and three lanes is the smallest count that gives 42
   cycles a modification. The row stays in `signoff/pending`.
-* Release 1.1 is not made. In run layout-11 the latest `scan_en` arrival
-  at an SE pin is 1,311.9 ps from the port at SS, over the plan's bound of
-  1 ns, which `scripts/signoff.sh` judges and fails on. The cause and the
-  tree stage's fix are in `doc/plan.rst` (Scan enable tree). On the final
-  database of run layout-12 the latest arrival is 752.2 ps at SS, and
-  `scripts/signoff.sh --scripts-only` passes there, but the `signoff`
-  command has judged only that layout's timing (`runs/layout-12.rst`). The
-  miss stands in `signoff/pending` as `scan_enable_arrival` until a full
-  sign-off run of main's layout passes.
+* Setup margin. Layout-12 keeps 7.1 ps of setup at SS and 10.6 ps on the
+  egress outputs, against 11.3 ps and 19.6 ps in release 1.0.
 * The ECO's rerouting round (hold buffers and sizing) stops in detailed
   routing on DRT-1231 (`runs/layout-3.rst`) and is not used; the Vt round
   sufficed. See `runs/route-3.rst` for a detailed route started again on a
@@ -129,6 +127,10 @@ Open:
   chain order (`doc/integration.rst`, What the views leave out).
 * The run-out case of the testbench runs in `make unit-tests` only, not in
   sign-off's bench.
+* The factors drift from pair to pair, and a nearly singular factor can end
+  a pair with INDEFINITE even when A is unchanged, so software must reload
+  factors from a fresh decomposition (specification, Errors of a pair). The
+  drift figures there are the worst seen in the model's draws, not bounds.
 
 ## Layout of the repository
 
