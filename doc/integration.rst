@@ -502,6 +502,8 @@ block's registers. The script applies one latency to both corners, so we
 run it once with each corner's mean and take that corner's margins
 (``--corner ss`` or ``--corner ff``). It fails when a margin of that corner
 is negative, or below ``--min-margin`` when one is given.
+``scripts/signoff.sh`` runs it at both corners, each with the mean that
+``scripts/clock_report.tcl`` gave at that corner.
 
 Port timing of run layout-12
 ----------------------------

@@ -83,6 +83,22 @@ step outline env CHECK_LAYOUT="$layout/6_final.odb" \
 # Hand-off views
 step views python3 scripts/check_views.py build/views
 
+# Port arcs of the views against the budgets outside the block, from each
+# corner's mean register arrival
+port_timing() {
+  local report=$1
+  shift
+  local mean
+  mean=$(awk '$1 == "registers" { print $4 }' "$report")
+  if [ -z "$mean" ]; then
+    echo "port_timing: no register arrivals in $report"
+    return 1
+  fi
+  python3 scripts/port_timing.py --latency "$mean" "$@" build/views
+}
+step port-timing port_timing "$out/clock.txt"
+step port-timing-ff port_timing "$out/clock_ff.txt" --corner ff
+
 # The command's verdict; OPEN exits 0 like PASS, so the verdict line decides
 if [ $command -eq 1 ]; then
   wait $signoff_job

@@ -165,7 +165,7 @@ KLayout, Python 3 with NumPy, ImageMagick for the pictures, and the
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | one stage of that sequence |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty (each written in a session with its corner alone), netlist, SPEF, and the SDC of each mode as timed |
 | `make vt-leakage`, `make scan-shift` | Vt shares and typical leakage; a scan shift through every chain |
-| `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, the paths from `scan_en` at the shift period at SS and FF, outline, pin sides and utilization, and the views check (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | `make layout` and `make views`, then `signoff run` in both modes with every check group, and the project's own scripts on the final layout: scan shift, four-state reset simulation on the final netlist in Icarus, Vt shares and leakage, clock insertion and skew with extracted parasitics, the paths from `scan_en` at the shift period at SS and FF, outline, pin sides and utilization, the views check, and the views' port arcs against the budgets outside the block at SS and FF (`scripts/port_timing.py`) (`scripts/signoff.sh`, summary in `build/signoff-scripts/summary.txt`); `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
 | `signoff run signoff/brehat_cfu.toml --release --out build/signoff-release` | after `make signoff`, the release bars on the same build |
 | `scripts/stage_status.sh` | each layout stage as kept or to run, from its stamp, running none (exit 3 when one would run) |
 
