@@ -246,6 +246,11 @@ found all 17 figures within 2% of ``signoff.csv``. Every figure of its
 excerpt, ``layout-12-release.txt``, equals that of the run above. This is
 the release run of release 1.1.
 
+The port-timing steps joined ``scripts/signoff.sh`` at commit f2a12ee.
+``scripts/signoff.sh --scripts-only`` at that commit, on this build, passed
+every step, ``port-timing`` and ``port-timing-ff`` included (egress outputs
+41.5 ps of margin at SS).
+
 Not checked
 -----------
 

@@ -77,7 +77,7 @@ The testbench figures are on the RTL frozen at commit 3301af2.
 | Full scan | every register on a chain | 16 chains, 20,869 flops (1,304 or 1,305 a chain); shift simulation passes on the final netlist | `scripts/scan_shift.sh` | met |
 | DRC and LVS | no class of error beyond a stock block's | 0 judged (91,636 markers in 17 stock rule classes); traced connectivity clean, no LVS deck in the kit | sign-off | met |
 | Cell count | about 52,000, an estimate | 155,852 by sign-off's count (buffers and ties aside) | sign-off `size` | over the estimate, see below |
-| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (28 checks, `lock` among them; `record` applies with `--release` only) and every project script passed | layout-12 | met |
+| Sign-off | `SIGNOFF PASS` and every project script | `SIGNOFF PASS` (28 checks, `lock` among them; `record` applies with `--release` only) and every project script passed; the port-timing steps, added to `scripts/signoff.sh` later, passed on the same build with `--scripts-only` | layout-12 | met |
 
 ## Closed and open
 
