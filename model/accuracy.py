@@ -21,14 +21,18 @@ EARLY = 40
 
 # Input range
 
+def diagonal_within(gram, xs):
+    """Every diagonal of A + x x^H below the range's limit."""
+    return np.max(np.diag(gram).real + np.abs(xs) ** 2) < range_check.DIAGONAL_LIMIT
+
+
 def in_range(factor, x, y):
     lower = matrices.to_array(factor)
     xs = matrices.vector_to_array(x)
     ys = matrices.vector_to_array(y)
     if not all(range_check.parts_within(values) for values in (lower, xs, ys)):
         return False
-    diagonal = np.diag(lower @ lower.conj().T).real + np.abs(xs) ** 2
-    if np.max(diagonal) >= range_check.DIAGONAL_LIMIT:
+    if not diagonal_within(lower @ lower.conj().T, xs):
         return False
     return max(matrices.downdate_ratios(factor, x, y)) < range_check.RATIO_LIMIT
 
@@ -154,8 +158,7 @@ def drift_vector(rng, gram, kind):
     while True:
         x = arith.vector_from_array(drift_values(rng, kind))
         xs = matrices.vector_to_array(x)
-        diagonal = np.diag(gram).real + np.abs(xs) ** 2
-        if range_check.parts_within(xs) and np.max(diagonal) < range_check.DIAGONAL_LIMIT:
+        if range_check.parts_within(xs) and diagonal_within(gram, xs):
             return x
 
 
@@ -272,6 +275,11 @@ def report_draws(results, seed):
                   % (HIGH_RATIO, moderate.min(), moderate.max(), percentiles(moderate, (0.1, 50, 99.9))))
 
 
+def fall(marks, mark, column):
+    """Fall per pair over the first `mark` pairs, of the mean (column 0) or the lowest (1) diagonal change."""
+    return -marks[mark][column] / mark
+
+
 def report_drift(runs, kinds, pairs, title, groups=()):
     """runs: {kind: [(marks, stop, smallest eigenvalue of A) by factor]}; groups: (name, first, end)
     ranges of factor indices whose largest figures are also given apart."""
@@ -287,10 +295,10 @@ def report_drift(runs, kinds, pairs, title, groups=()):
         print("  %d of %d factors ended every pair with FACTOR" % (len(done), len(runs[kind])))
         if not done:
             continue
-        rates = [-marks[max(marks)][0] / max(marks) for marks in done]
-        lowest = [-marks[max(marks)][1] / max(marks) for marks in done]
-        early = [-marks[EARLY][0] / EARLY for marks in done if EARLY in marks]
-        early_lowest = [-marks[EARLY][1] / EARLY for marks in done if EARLY in marks]
+        rates = [fall(marks, max(marks), 0) for marks in done]
+        lowest = [fall(marks, max(marks), 1) for marks in done]
+        early = [fall(marks, EARLY, 0) for marks in done if EARLY in marks]
+        early_lowest = [fall(marks, EARLY, 1) for marks in done if EARLY in marks]
         print("  fall of the mean Gram diagonal per pair (LSB): %.2f over all factors, %.2f to %.2f by factor"
               % (np.mean(rates), min(rates), max(rates)))
         print("  fall of the lowest Gram diagonal entry per pair (LSB): %.2f to %.2f by factor"
@@ -312,8 +320,8 @@ def report_drift(runs, kinds, pairs, title, groups=()):
             worst = {mark: max(marks[mark][2] for marks in part if mark in marks) for mark in (EARLY, final)}
             print("  %s (factors %d to %d): largest fall of the mean diagonal per pair %.2f, of the lowest entry %.2f, "
                   "largest |L L^H - A| %s (LSB)"
-                  % (name, first, end - 1, max(-marks[final][0] / final for marks in part),
-                     max(-marks[final][1] / final for marks in part),
+                  % (name, first, end - 1, max(fall(marks, final, 0) for marks in part),
+                     max(fall(marks, final, 1) for marks in part),
                      ", ".join("%.1f after %d pairs" % (worst[m], m) for m in sorted(worst))))
         summary.append((kind, np.mean(rates), max(rates), max(lowest), early, early_lowest))
     if summary:
